@@ -1,0 +1,388 @@
+Trapani-RTD interface
+=====================
+
+Trapani-RTD keeps the reachability table of one plane of a 192-link fabric
+element. Reachability cells arrive on eight north buses, one for each slice,
+and every update leaves on the matching south bus as a two-beat record. This
+document gives what is seen at the ports and registers, fully enough to verify
+the block from. Sizes are given for ``LINKS`` = 24 links a slice, the value
+set in ``rtd_pkg``; other values scale as the names show.
+
+Cycles are counted in ``core_clk`` edges. "Accepted at edge e" means that
+valid and ready were both high in the cycle that ends at edge e.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 0.941 ns
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``cell_valid``
+     - 8
+     - in
+     - core
+     - a beat for slice k is offered
+   * - ``cell_ready``
+     - 8
+     - out
+     - core
+     - slice k's bus takes a beat; driven from a register
+   * - ``cell_data``
+     - 608
+     - in
+     - core
+     - beat for slice k in bits 76k+75 to 76k
+   * - ``rec_valid``
+     - 8
+     - out
+     - core
+     - a record beat of slice k is offered; driven from a register
+   * - ``rec_ready``
+     - 8
+     - in
+     - core
+     - the forwarding engine takes slice k's record beat
+   * - ``rec_data``
+     - 608
+     - out
+     - core
+     - record beat of slice k in bits 76k+75 to 76k; driven from a register
+   * - ``link_state``
+     - 192
+     - in
+     - core
+     - 1 where chip link j is up; slice k owns bits 24k+23 to 24k
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - AHB-Lite clock, 2.0 ns, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - 1
+     - in
+     - async
+     - AHB-Lite reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     -
+     - in
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     -
+     - out
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 25
+     - in, out
+     -
+     - scan chains: 2k and 2k+1 run through slice k, 16 to 23 through the
+       spine's ``core_clk`` registers, 24 through its ``hclk`` registers
+
+Beats and records
+-----------------
+
+A beat is 76 bits in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - cell beat (north)
+     - record beat (south)
+   * - 63:0
+     - destinations 64g to 64g+63 of the link, 1 = reachable
+     - beat 1: the link's new lane; beat 2: the below-threshold flags
+   * - 69:64
+     - group g (4 x block + beat number)
+     - group g
+   * - 74:70
+     - link within the slice
+     - link within the slice
+   * - 75
+     - reserved, ignored; write 0
+     - 1 in both beats of a record made by an aging clear, else 0
+
+A slice's table has 64 groups of 64 destinations for each of its links. A cell
+beat replaces the 64 bits of its link and group: the table is not ORed. The
+record for a beat is two beats with the beat's link and group. Beat 1 carries
+the new lane, which is the cell beat's bits 63:0, or zero for an aging clear.
+Beat 2 carries flag d = 1 where fewer than ``threshold[k]`` usable links of the
+slice reach destination 64g+d after the update. A link is usable when its
+``link_state`` bit and its enable bit are both 1. The two beats of a record
+leave on consecutive accepted transfers of the slice's south bus; records of
+one slice never interleave.
+
+A cell beat whose link field is ``LINKS`` or more is accepted, dropped, and
+counted in the slice's DROPPED counter. It makes no record and takes no record
+credit.
+
+Cell bus
+--------
+
+``cell_ready[k]`` is high only when all of these hold:
+
+* the core side is out of reset and its table clear has ended;
+* the north band holds a record credit for slice k;
+* no beat was accepted for slice k at the previous edge (the slice's rate is
+  one beat every two cycles);
+* slice k is not in a hole for aging clears.
+
+``cell_ready`` may fall while ``cell_valid`` is high; a beat is transferred
+only when both are high. Accepted beats of one slice are applied in the order
+of acceptance.
+
+Record bus and latency
+----------------------
+
+While ``rec_ready[k]`` is high, the second beat of every record is accepted
+exactly 11 edges after its cell beat was accepted, for every slice and every
+traffic pattern, and the first beat one edge before. Records therefore leave
+in the order in which their beats entered, across all slices. With
+``rec_ready`` low the records wait in the slice's record FIFO, which holds 12
+records (24 beats); the credit scheme never lets it overflow, and
+``cell_ready`` falls once the north band has no credit left.
+
+An aging clear also makes records, one for each of its four groups, with bit
+75 set.
+
+Throughput
+----------
+
+Every slice sustains one update (an accepted beat or an aging clear beat)
+every two cycles while ``cell_valid`` is high and ``rec_ready`` is high.
+
+Aging
+-----
+
+Each slice keeps a two-bit refresh-miss counter and a pending bit for each of
+its links and 256-destination blocks (block = group / 4). Values 0 to 2 count
+missed aging ticks and 3 means expired.
+
+* A slice's tick comes from its own period timer in the north band, which
+  counts ``core_clk`` cycles only while the north band holds at least one
+  record credit for that slice. The timer gives a tick and starts again after
+  AGING_PERIOD counted cycles. AGING_PERIOD = 0 stops the timers.
+* A tick advances every counter that is not expired. A counter that reaches 3
+  sets its pending bit.
+* A cell beat of a link and block sets the counter to 0 and clears the
+  pending bit. A beat and a tick at the same edge: the beat wins.
+* A pending entry is cleared by four clear beats, for groups 4b to 4b+3 in
+  that order, which zero the link's lanes and make four records. The
+  sequence is committed when its first clear beat enters the slice's
+  pipeline, and only if the pending bit is still set then; committing
+  clears the pending bit and leaves the counter expired, so a silent link is
+  cleared once.
+* A cell beat accepted before the hole is applied before the clears; one
+  accepted after it is applied after them.
+* A core reset leaves every counter expired with no pending bit.
+
+Holes
+~~~~~
+
+Clear beats take update slots that no accepted beat claims. The slice asks
+the north band for a hole; the north band holds ``cell_ready[k]`` low for
+the length of the hole and sends a marker down the beat path in the first
+slot of the hole. The marker reaches the slice exactly like a beat accepted
+at that edge. The first clear beat takes the marker's slot and the other three
+follow two, four and six edges later. The north band accepts no beat for the
+slice in the eight edges from the marker's, so the next beat arrives at least
+eight edges after the marker. The marker's slot is at least two edges after the
+last accepted beat, so a hole under full load costs no update slot.
+
+A slice keeps four record credits back for its clears and never grants them to
+the north band, and asks for a hole only while all four are free. A clear
+sequence can therefore always finish with ``rec_ready`` low, and never waits
+for credits held by the north band.
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` are asserted asynchronously and released
+synchronously, each through a three-stage synchronizer that stretches a pulse
+of any length to at least three edges.
+
+Core reset alone
+  The core side of the spine and all eight slices enter reset on the same
+  edge and leave it on the same edge. Every beat and record in flight is
+  discarded, including the second beat of a record whose first beat was
+  accepted. The configuration registers and counters take their reset values.
+  When the reset ends, each slice writes zeros to all 64 words of its six
+  SRAMs (64 cycles), and only then grants record credits. ``cell_ready`` and
+  ``rec_valid`` are low from the edge at which the core logic enters reset
+  until the clear has ended and credits have arrived. AHB accesses during the
+  reset and the clear are answered with ERROR.
+
+AHB reset alone
+  Only the AHB-Lite slave and its side of the register handshake are reset.
+  The configuration keeps its values and traffic continues. An access whose
+  address phase falls in the first cycle after ``hresetn`` rises, while the
+  slave's own reset is still being released, is held with ``hreadyout`` low
+  and then carried out or answered with ERROR; it is never lost with OKAY.
+
+Register handshake
+  The slave holds each access's address, data and direction in registers that
+  have no reset and change only when a new access is loaded, and raises a
+  request; the core side acts on a request edge it has seen since its own
+  reset, and acknowledges; the slave completes when it sees the acknowledge.
+  Either side starts a transfer only from the idle phase it sees, so a reset of
+  either side can cut a transfer short but never pairs an old acknowledge with
+  a new request.
+
+Registers
+---------
+
+The registers are 32 bits wide, on the AHB-Lite slave, and live in the
+``core_clk`` domain. Only word accesses (``hsize`` = 2) to word-aligned
+addresses are allowed. ERROR is answered for: another size, an unmapped
+address, a write to a read-only register, and any access while the core side
+is in reset or clearing. Unused bits read 0 and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x52540818
+     - 31:16 = 0x5254, 15:8 = slices (8), 7:0 = ``LINKS``
+   * - 0x004
+     - AGING_PERIOD
+     - RW
+     - 0
+     - 23:0 = core cycles between ticks; 0 stops aging
+   * - 0x020 + 4k
+     - THRESHOLD[k], k = 0 to 7
+     - RW
+     - 1
+     - 4:0 = threshold of slice k (``$clog2(LINKS+1)`` bits)
+   * - 0x040 + 4w
+     - LINK_ENABLE[w], w = 0 to LINKS/4-1
+     - RW
+     - 0
+     - bit i enables chip link 32w+i
+   * - 0x080 + 16k
+     - BEATS[k]
+     - RO
+     - 0
+     - beats accepted for slice k with a valid link
+   * - 0x084 + 16k
+     - RECORDS[k]
+     - RO
+     - 0
+     - records whose second beat was accepted
+   * - 0x088 + 16k
+     - CLEARS[k]
+     - RO
+     - 0
+     - aging clear beats of slice k (four for each cleared block)
+   * - 0x08C + 16k
+     - DROPPED[k]
+     - RO
+     - 0
+     - beats dropped for a link field of ``LINKS`` or more
+
+The counters wrap at 2^32. A read returns a snapshot taken when the core side
+serves the access.
+
+A configuration change reaches the slices through the same registers as link
+state. An update in flight at that moment may use the old or the new value;
+which one is not specified, and every update after it uses the new one.
+
+Slice ports (``rtd_slice``)
+---------------------------
+
+Every slice pin is on its spine-facing edge, and every slice input is driven
+by a register of the slice's stations, every output by a register of the
+slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - core reset, already synchronized and pipelined, active low
+   * - ``in_valid``, ``in_data[75:0]``
+     - in
+     - a beat, one every two cycles at most; with ``in_valid`` low,
+       ``in_data[75]`` = 1 is the hole marker
+   * - ``in_credit``
+     - out
+     - one record credit granted to the north band per cycle that it is high
+   * - ``in_pause``
+     - out
+     - one-cycle hole request
+   * - ``out_valid``, ``out_data[75:0]``
+     - out
+     - record beats, never stalled
+   * - ``out_credit``
+     - in
+     - one record slot freed in the south band per cycle that it is high
+   * - ``link_usable[23:0]``
+     - in
+     - link state masked with the enables
+   * - ``threshold[4:0]``
+     - in
+     - the slice's threshold
+   * - ``aging_tick``
+     - in
+     - one-cycle tick
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     - scan; the chains are stitched in layout
+
+A beat captured by the slice's port register at edge P leaves as record beat
+1 at edge P+5 and beat 2 at edge P+6 (the output register's edges). A clear
+beat counts from the slot it takes. The credit loop and the edges of the
+spine's stations are derived in the specification.
+
+Bench figures
+-------------
+
+The bench prints these lines, which the sign-off goals read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``FIGURE updates_per_cycle X``
+     - least over the slices of (accepted beats + aging clear beats) per cycle,
+       over the workload's busy window; exactly one update every two cycles
+       gives 0.5
+   * - ``FIGURE latency_cycles N``
+     - largest over every beat of every slice, from the cell beat's accept to
+       the accept of its record's second beat
+   * - ``FIGURE latency_spread_cycles N``
+     - largest minus smallest latency over the same beats

@@ -1,0 +1,24 @@
+// Reset synchronizer: asserts at once, releases after STAGES edges
+module rtd_reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic pin_rst_n,
+  output logic rst_n
+);
+
+  // The only flops with an asynchronous clear. A pulse shorter than a clock
+  // period still clears the chain, so every later stage sees at least STAGES edges of reset.
+  logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      chain <= '0;
+    end else begin
+      chain <= {chain[STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign rst_n = chain[STAGES-1];
+
+endmodule

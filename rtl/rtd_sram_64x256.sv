@@ -1,0 +1,28 @@
+// 64 x 256 single-port SRAM
+module rtd_sram_64x256 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  // the array must not change while the chains shift
+  logic macro_enable;
+  logic macro_write;
+
+  assign macro_enable = enable & ~scan_en;
+  assign macro_write = write & ~scan_en;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
