@@ -1,0 +1,954 @@
+Trapani-RTD specification
+=========================
+
+Trapani-RTD holds the reachability table of one plane of a 192-link fabric
+element in ASAP7. Every reachability cell updates one link's bitmap for 256
+destinations. It enters on the north edge as four 76-bit beats, one for each
+group of 64 destinations, and every beat leaves on the south edge as a
+two-beat record for the forwarding engine. The first record beat is the
+link's new lane and the second flags the destinations that now have fewer
+usable links than a programmed threshold.
+
+The table is split across eight copies of one hardened slice (``rtd_slice``).
+Each slice owns ``LINKS`` links and all 4,096 destinations, and keeps its
+table in six 64x256 SRAMs. The slices stand in two columns of four around a
+central spine (``rtd_top``), which carries the input and output buses, the
+link state, the aging ticks and the AHB-Lite registers.
+
+What is seen at the ports and registers is given in the Trapani-RTD
+interface document and is not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - core clock
+     - ``core_clk``, 0.941 ns (1.0627 GHz)
+   * - register clock
+     - ``hclk``, 2.0 ns (500 MHz), asynchronous to ``core_clk``
+   * - shift clock
+     - both clocks at 10 ns (100 MHz) with ``scan_en`` = 1
+   * - links
+     - ``LINKS`` = 24 a slice, 192 on the chip
+   * - SRAMs
+     - ``fakeram7_64x256``, ``LINKS``/4 a slice (six), 48 in all
+   * - latency
+     - 11 cycles from north accept to the south accept of the second record
+       beat, equal for every slice
+   * - throughput
+     - one update every two cycles a slice, aging clears included
+   * - corners
+     - SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power
+
+The required 1.0625 GHz is a period of 0.9412 ns. We use 0.941 ns, which is
+1.0627 GHz and so just above the required rate.
+
+``LINKS`` is set once, at the first synthesis, to the allowed value (16 to 32
+in steps of four) whose slice comes nearest 25,000 cells, and it is never
+changed after that to move a count. Sizes in this document are for ``LINKS``
+= 24.
+
+**Pending, first synthesis:** the slice at ``LINKS`` = 24 synthesized to
+\_\_\_\_\_ cells, so ``LINKS`` is fixed at \_\_\_\_\_.
+
+Slice pipeline
+--------------
+
+Edges are ``core_clk`` rising edges. E0 is the edge at which the north band
+accepts a beat, that is the edge that ends the cycle in which ``cell_valid``
+and ``cell_ready`` were both high. P is the edge at which the slice's port
+register captures the beat, and R the edge at which the SRAMs capture its read
+address.
+
+A slice runs one update every two cycles. An update is an input beat or an
+aging clear beat, and both take the same path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - edge
+     - where
+     - what happens
+   * - E0
+     - north band
+     - the port register takes the accepted beat, or a hole marker
+   * - E1
+     - input station
+     - the station beside the slice registers the beat and drives ``in_valid``
+       and ``in_data``
+   * - E2 = P
+     - slice band
+     - the port register captures the beat
+   * - R = P+1 or P+2
+     - SRAMs
+     - every SRAM captures the read address through the issue multiplexer
+   * - R+1
+     - bank
+     - each bank registers its 256-bit word beside its macro, or the forwarded
+       word (see below)
+   * - R+2
+     - bank, pair channel
+     - the link's macro writes the merged word, and each pair channel
+       registers the masked count of its eight lanes for each of the 64
+       destinations
+   * - R+3
+     - middle pair channel
+     - the three pair counts are added, compared with the threshold and
+       registered as 64 flags
+   * - P+5 = E7
+     - slice band
+     - the output register holds record beat 1 (the lane)
+   * - P+6 = E8
+     - slice band
+     - the output register holds record beat 2 (the flags)
+
+The SRAM is single-port and has no write mask, so an update reads its whole
+256-bit word at R and writes it back at R+2. An update may read at R only if
+no update read at R−2, because that update writes at R. A beat that cannot
+read at P+1 waits in a one-entry skid register and reads at P+2. Two updates
+can therefore read on adjacent edges, and they then write on the next two,
+which sustains one update every two cycles.
+
+When updates read at R−1 and R, the earlier one writes at R+1, after the later
+one has read the old word. If both name the same group, the later update's
+bank register for the written macro takes the earlier update's merged word at
+R+1 instead of the SRAM output. No other pair of updates overlaps, since an
+update that read at R−3 or before has written by R−1. The pair counts are
+taken from the merged row, so every record's flags include its own update and
+every update that arrived before it.
+
+The merged word is the bank register with the link's 64-bit lane replaced by
+the beat's bits 63:0, or by zeros for a clear. A pair count runs from 0 to 8
+(four bits), and the sum of the three pairs from 0 to 24 (five bits). Flag d is
+1 when the sum for destination 64g+d is less than ``threshold``.
+
+Record offset
+~~~~~~~~~~~~~
+
+An update that reads at P+1 has its flags at P+4, and one that reads at P+2
+has them at P+5. Every record must leave at the same offset, so beat 2 leaves
+at P+6, the first edge that suits both cases, and beat 1 one edge before it at
+P+5. The lane waits in a record register from the write edge, and the flag
+register holds its value until the output register takes it at P+6, because
+the next update's flags arrive at P+6 at the earliest. The north band never sends a slice beats on adjacent edges,
+so two records, at P and at P+2 or later, hold the output register at P+5,
+P+6 and P+7, P+8 and never overlap. A clear beat counts from the slot that it
+takes, as if it had been captured there.
+
+Latency
+~~~~~~~
+
+Every station is a plain register and no bus stalls, so the latency is the
+count of registers on the path. Each slice has one input station and one
+output station beside its own row, so every slice has the same count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - beat and its record
+   * - E0
+     - accepted at the north edge, north band port register
+   * - E1
+     - input station
+   * - E2
+     - slice port register (P)
+   * - E3 to E7
+     - read, bank, write and reduce, as above, with R at E3 or E4
+   * - E7, E8
+     - slice output register, record beats 1 and 2
+   * - E8, E9
+     - output station, beats 1 and 2
+   * - E9, E10
+     - south band, the record FIFO falls through into the ``rec_data``
+       register
+   * - E10, E11
+     - beats 1 and 2 accepted at the south edge while ``rec_ready`` is high
+
+The second record beat is accepted 11 edges after the cell beat, against the
+bound of 12. The spare cycle is kept for a second station on the longest hop,
+should the bus plan need one. Such a station would be added on that hop for
+every slice alike to keep the latency equal, and it lengthens the credit loop
+below by one edge, which then needs a ninth granted credit and a thirteenth
+FIFO record.
+
+Record credits
+--------------
+
+The south band holds a record FIFO for each slice, and the north band may
+accept a beat only with a credit for a free record in it. Credits count records
+of two beats. The slice owns the count of free records (``free_records``), so
+that it can keep some back for aging clears.
+
+A record's second beat is accepted at edge A. The south band's credit
+register goes high at A, the output station registers it at A+1 and drives
+``out_credit``, and the slice's grant register samples it at A+2, with no port
+register in between. At that edge the slice adds the returned record to
+``free_records`` and grants one credit if more than four records would still
+be free after it. The grant passes the input station at A+3 and reaches the
+north band's credit counter at A+4, and ``cell_ready``, registered from the
+same counter, is high in the cycle after. Taking A as E11
+of the beat that used the credit, one credit goes round this loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - credit
+   * - E0
+     - used by an accepted beat
+   * - E11
+     - its record's second beat accepted, south band credit register set
+   * - E12
+     - output station, ``out_credit``
+   * - E13
+     - slice grant register, ``in_credit``
+   * - E14
+     - input station
+   * - E15
+     - north band credit counter and ``cell_ready`` register
+   * - E16
+     - next beat accepted on this credit
+
+A credit therefore carries one beat every 16 edges, and the slice needs one
+beat every two edges, so 16 / 2 = 8 granted credits keep it busy. Four more
+records are held back for an aging clear sequence, which makes four records
+and must be able to finish with ``rec_ready`` low (see Aging). The FIFO
+together with the ``rec_data`` register therefore holds 8 + 4 = 12 records,
+or 24 beats, for each slice. After the table clear ``free_records`` is 12 and
+the slice grants eight credits in eight cycles.
+
+The Trapani-RTD architecture (Spine) estimated about 11 beats from the
+forward latency alone. The credit also spends five edges on its way back, and
+the clear reserve adds four records, which together give 24 beats.
+
+A core reset discards every record and credit in flight, and both ends start
+again from the counts above.
+
+Aging
+-----
+
+Each slice keeps a two-bit refresh-miss counter and a pending bit for every
+link and 256-destination block (``LINKS`` x 16 entries, 384 at 24 links).
+Values 0 to 2 count missed ticks and 3 means expired.
+
+* A tick advances every counter below 3. A counter that reaches 3 sets its
+  pending bit.
+* A beat of link l and block b (group / 4) sets that counter to 0 and clears
+  the pending bit. Beats and ticks act on the counters one edge after the
+  slice's port register captures them, and a beat wins over a tick at the same
+  edge.
+* An expired counter stays at 3 until a beat restarts it, so a silent link is
+  cleared once and then costs nothing.
+* A core reset sets every counter to 3 with no pending bit, because the table
+  is cleared anyway.
+
+The ticks come from the north band, which keeps one period timer for each
+slice. A timer counts ``core_clk`` cycles only while the north band holds at
+least one record credit for its slice. When it reaches AGING_PERIOD it gives a
+one-cycle tick and starts again, and AGING_PERIOD = 0 holds every timer at
+zero. The tick takes the same path as a beat: the north band register, the
+input station and the slice's port register. During a long stall on the
+record side the north band soon uses up its credits for that slice, so the
+timer stops and the stall ages nothing.
+
+A block expires on the third tick after its last beat, which is between two
+and three aging periods of counted time. A link that refreshes every block at
+least once in two periods is therefore never cleared, and one that is silent
+for three periods always is. AGING_PERIOD has 24 bits, so the longest period is
+2^24 − 1 cycles, or 15.8 ms.
+
+A log-depth priority encoder (``rtd_prio_enc``) registers the lowest pending
+entry, by the index link x 16 + block. Clearing an entry takes four clear
+beats, for groups 4b to 4b+3 in that order, each of which writes zeros to the
+link's lane and makes a record with bit 75 set. One expired block so costs four
+update slots.
+
+Holes
+~~~~~
+
+Clear beats need update slots that no accepted beat claims. The slice asks the
+north band for a hole, the north band keeps that slice's ``cell_ready`` low and
+sends a marker down the beat path, and the slice issues the four clears in the
+slots that follow the marker.
+
+#. The slice raises ``in_pause`` for one cycle when an entry is pending, four
+   record slots are free for the clears, and no hole is outstanding. A hole
+   is outstanding from that pulse until the slice has taken its commit
+   decision on the marker, one edge after it captures the marker. Ending it
+   when the marker is captured would let the still-set pending bit raise a
+   second, useless hole.
+#. ``in_pause`` passes the input station to the north band. The north band
+   puts the marker into its port register in the first slot at least two
+   edges after the last beat it accepted for that slice. The marker is
+   ``in_valid`` low with ``in_data[75]`` high.
+#. The north band accepts no beat for the slice at the eight edges from the
+   marker's, so the next beat's E0 is at least the marker's E0 plus 8.
+#. The marker reaches the slice's port register at P_m like a beat. At the
+   next edge the slice decides. If the entry that the encoder holds is still
+   pending, the sequence is committed, which clears the pending bit, leaves
+   the counter expired and takes four from ``free_records``. The clears take
+   slots P_m, P_m+2, P_m+4 and P_m+6. If the entry is no longer pending, a
+   beat refreshed it in the meantime and the hole passes unused.
+
+The two-edge gap before the marker keeps the first clear's record clear of the
+previous beat's record, and the eight edges after it make room for the four
+clears at one every two edges. Under full load the marker simply takes the
+next beat's slot, so a hole costs no update slot. For example, with beats
+accepted at edges 0, 2 and 4 and a hole requested meanwhile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - north band slot (E0)
+     - update
+     - second record beat accepted
+   * - 0, 2, 4
+     - beats
+     - 11, 13, 15
+   * - 6 (marker), 8, 10, 12
+     - clears of groups 4b to 4b+3
+     - 17, 19, 21, 23
+   * - 14
+     - next beat
+     - 25
+
+A beat accepted before the marker is applied before the clears, and a beat
+accepted after them is applied after them, so arrival order holds across a
+clear. A beat of the cleared link and block that follows the hole restarts its
+counter as usual.
+
+The slice never grants the four reserved records, and asks for a hole only
+while they are free. The clears can therefore always run, even with
+``rec_ready`` low and every granted credit in use, and they never wait for
+credits parked in the north band. After a sequence the slice grants no new
+credit until its four records have come back.
+
+Spine
+-----
+
+North band
+~~~~~~~~~~
+
+The north band holds the port registers of the eight cell buses, one credit
+counter, one aging timer and one hole control for each slice, the link-state
+registers and mask, the configuration registers and the AHB-Lite slave. It
+raises ``cell_ready[k]`` under the rules of the Trapani-RTD interface (Cell
+bus), from a register.
+
+A beat whose link field is ``LINKS`` or more is accepted, counted in
+DROPPED[k] and not sent on. Link state is masked with the link enables at
+the pins and registered, and reaches every slice through its input station as
+``link_usable``. Each threshold is registered in the north band and travels
+the same way. A change of link state or configuration therefore reaches all
+slices on the same edge.
+
+Stations
+~~~~~~~~
+
+Each slice has one input station and one output station in the spine beside
+its own pins. The input station registers ``in_valid``, ``in_data``,
+``link_usable``, ``threshold``, ``aging_tick`` and ``core_rst_n`` on the way
+down, and ``in_credit`` and ``in_pause`` on the way up. The output station
+registers ``out_valid`` and ``out_data`` on the way down and ``out_credit`` on
+the way up. Stations have no enables and no reset.
+
+South band
+~~~~~~~~~~
+
+The south band holds, for each slice, the record FIFO, the ``rec_data``
+register and the credit register. A record beat from the output station falls
+through an empty FIFO into the ``rec_data`` register at the next edge, and
+waits in the FIFO while ``rec_ready`` is low. The FIFO is sized as derived
+under Record credits, so it never overflows.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave sits at the west end of the north band in the ``hclk``
+domain, and the registers themselves are in the ``core_clk`` domain. An access
+crosses by a four-phase handshake. The slave loads the address, write data and
+direction into holding registers and then raises its request. The core side
+serves the access and raises its acknowledge, and a read returns a snapshot
+that the core side took when it served the access. The slave completes the
+transfer when the synchronized acknowledge arrives, and drops its request.
+
+The holding registers have no reset and change only when a new access is
+loaded, so a reset of either side can never change what the other side is
+sampling. Each side starts a transfer only from the idle phase it sees. The
+slave raises a new request only while its synchronized acknowledge is low,
+and the core side acts only on a request edge that it has seen since its own
+reset ended. After its own reset the slave also waits a few cycles before its
+first request, so that an acknowledge to a request cut short by the reset has
+arrived and been seen first. The request and acknowledge each cross through a
+two-stage ``rtd_sync``.
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` each pass a three-stage ``rtd_reset_sync``
+at the west end of the north band. A pulse of any length clears the chain and
+so lasts at least three edges at its output. All other logic uses synchronous
+resets, because ASAP7's scan flops have no asynchronous reset.
+
+The synchronized core reset runs through a north band register, the input
+station and one slice port register before it reaches the slice's logic. The
+spine's own core logic takes it through a local pipeline of the same three
+registers. Every core flop therefore enters and leaves reset on the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset
+     - effect
+   * - core reset alone
+     - The spine's core side and all slices are reset, with every beat, record
+       and credit in flight. When it ends, each slice writes zeros to all 64
+       words of all its SRAMs in parallel (64 cycles) and only then grants
+       credits. During the reset and the clear no slice raises ``in_pause`` or
+       ``out_valid``, no port accepts a transfer, and the spine's core side,
+       which counts the same 64 cycles, answers AHB accesses with ERROR.
+   * - AHB reset alone
+     - Only the slave and its side of the handshake are reset. The
+       configuration keeps its values and traffic continues. The slave
+       captures an address phase that falls in the first cycles after
+       ``hresetn`` rises, while its synchronized reset is still low, and holds
+       ``hreadyout`` low until the access is served or answered with ERROR.
+   * - both
+     - Each behaves as above. An access is answered only once the core side
+       has left its reset and clear.
+
+A synchronous reset needs clock edges, so ``rtd_clock_gate`` opens while its
+domain is in reset as well as on its enable. Registers behind a gate are
+therefore reset like all others.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock
+     - func
+     - shift
+     - reaches
+   * - ``core_clk``
+     - 0.941 ns
+     - 10 ns
+     - the spine's core logic, all stations and all slices
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - the AHB-Lite slave and its side of the handshake
+
+The two clocks are asynchronous in both modes. In the shift mode
+``scan_en`` is 1 and every chain shifts at 100 MHz. No chain crosses a clock
+domain, so no shift path runs between the clocks.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` pin is on the west edge at mid-height, beside the plain
+channel between rows 1 and 2. A trunk runs from it to the spine's center and
+then north and south along the spine, and taps it at each row for the two
+slice clock pins (at the middle of their spine edges) and that row's stations.
+The top balances every station and band register to the mean arrival at the
+slices' port registers, which the slice's timing view gives.
+
+Inside a slice the tree runs from the clock pin to the band, the banks and the
+pair channels. The SRAM clock pins are tapped about 40 ps ahead of their bank
+registers. That meets the SRAMs' 50 ps input hold by skew, with no delay cells
+on the 256-bit write buses, and gives the read path 40 ps more. The paths into
+the SRAMs lose the same 40 ps, and the budgets below allow for it.
+
+``hclk`` enters beside the AHB pins at the north end of the west edge and
+clocks only the slave at the west end of the north band.
+
+Clock gating
+~~~~~~~~~~~~
+
+Wide registers that load on a shared enable are clock-gated through
+``rtd_clock_gate``. Among them are the bank registers, the pair counts and
+flags, the record register, the aging counters of each link, each record FIFO
+entry, the configuration registers and the counters.
+The gate opens during its domain's reset, as described above, and its SE pin
+is tied to ``scan_en`` so that every flop shifts.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception is listed here with its reason. There are no multicycle paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - paths
+     - exception and reason
+   * - handshake crossings, ``hclk`` to ``core_clk`` and back
+     - ``set_max_delay`` of 0.941 ns, without clock latency, and no hold
+       check. Held address, data and read data, and the request and
+       acknowledge, then settle within one core period, while the receiving
+       side looks at the data only two synchronizer stages after the request
+       or acknowledge.
+   * - ``core_rst_n``, ``hresetn`` to their synchronizers
+     - ``set_max_delay`` of one period of their own clock, without clock
+       latency, and no hold check. The pins are asynchronous, and the chain
+       retimes the release.
+   * - ``scan_en``
+     - case analysis, 0 in func and 1 in shift. Its change between shift and
+       capture is not timed, because the tester leaves at least one shift
+       period after it.
+   * - ``scan_in``, ``scan_out`` in func
+     - false paths. With ``scan_en`` at 0 the chains carry no functional
+       data.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both
+modes. Cells and nets are derated by 5% early and late, and cells that have
+only a typical view, the SRAMs among them, by 10%. At most 25% of the cells of
+each level are SLVT.
+
+Port budgets are given as the delay outside the level. They count from the
+mean clock arrival at the level's port registers, since the neighbours share
+the same clock, and the minimum outside delay is 0. Every port of both levels
+is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+SRAM access
+~~~~~~~~~~~
+
+The SRAM's only timing view is typical (0.7 V, 25 C), with a 218 ps access and
+a 50 ps setup and hold. We design with an SS estimate. The kit's cells are
+about 1.43 times slower at SS than at TT, and we add 5%, so the access is
+218 x 1.43 x 1.05 = 327 ps, about 330 ps. This figure, and every figure that
+rests on the SRAM view, is an estimate.
+
+The timer sees 218 x 1.1 = 240 ps, which is about 90 ps short. Every SRAM read
+path must therefore show at least 90 ps of slack in the timer. Likewise the
+setup at SS is about 50 x 1.43 x 1.05 = 75 ps against the timer's 55 ps, so
+paths into the SRAMs (address, write data, enables) keep at least 20 ps of
+slack.
+
+Top ports
+~~~~~~~~~
+
+The top's functional budgets come from the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ports
+     - func, outside
+     - shift, outside
+   * - ``cell_valid``, ``cell_data`` in, ``cell_ready`` out
+     - 470 ps
+     - 3.0 ns
+   * - ``link_state``
+     - 420 ps
+     - 3.0 ns
+   * - ``rec_ready`` in, ``rec_valid``, ``rec_data`` out
+     - 380 ps
+     - 3.0 ns
+   * - AHB-Lite, every port but ``hclk``
+     - 800 ps
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out``
+     - false path
+     - 3.0 ns
+   * - ``scan_en``
+     - constant 0
+     - constant 1
+   * - ``core_rst_n``, ``hresetn``
+     - asynchronous, bounded as above
+     - asynchronous, bounded as above
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice input is driven by a station register in the spine beside the
+slice's pins and captured by a port register in the slice's band, and every
+output is driven by a slice register and captured by a station register. The
+hop is one cycle, 941 − 28 = 913 ps after uncertainty, and we split it between
+the levels.
+
+The outside part holds the station's clock-to-output (about 115 ps at SS for
+``SDFHx1_ASAP7_75t_R`` with a 40 ps clock slew and 6 fF, from the kit's
+tables), a buffered wire between the station and the pin, and the skew between
+the station and the slice's port registers. For an output it holds the same
+wire and skew and the station's setup (about 45 ps). We give each side 30% of
+the period, 282 ps. That leaves the slice 631 ps between its pins and its own
+registers, which stand in the band beside the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - slice ports
+     - func, outside
+     - shift, outside
+   * - ``in_valid``, ``in_data``, ``out_credit``, ``link_usable``,
+       ``threshold``, ``aging_tick``, ``core_rst_n`` in
+     - 282 ps
+     - 5.0 ns
+   * - ``in_credit``, ``in_pause``, ``out_valid``, ``out_data`` out
+     - 282 ps
+     - 5.0 ns
+   * - ``scan_in``, ``scan_out``
+     - false path
+     - 5.0 ns
+   * - ``scan_en``
+     - constant 0
+     - constant 1
+
+The requirements give no shift budgets, so we set them. The tester gets 30% of
+the 10 ns period at the top's pins. A slice's scan ports are wired straight to
+top pins, so the slice's outside part is the tester's 3.0 ns plus up to 2.0 ns
+of wire across the top, 5.0 ns. Every chain stays inside one level, and the
+only shift paths that cross a level boundary are these pin connections.
+
+Flat timing of the top with all eight slices, with extracted parasitics of
+both levels, must meet the same clocks, uncertainties and derates in both
+modes, at SS for setup and at SS and FF for hold.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+We describe the slice in its own frame (R0), in which the pins are on the west
+edge. The east column's instances use it as it is, and the west column's are
+mirrored about the vertical axis (MY), so that every slice's pins face the
+spine.
+
+The six macros stand in three rows of facing pairs in the east part of the
+slice. Pair p (macros 2p and 2p+1) is in row p from the north, so the middle
+pair channel is in row 1. In each row the odd macro is flush with the east
+edge in R0, with its pins facing west, and the even macro is mirrored (MY) so
+that its pins face east. Both pin edges then face a shared bank channel, which
+holds both bank units and the pair's count logic. The rows are flush with the
+north and south edges. The band next to the pins, along the whole west edge,
+holds the port registers, the skid register, the issue logic, aging, the
+credits and the record output.
+
+The macro is 33.25 by 46.8 um, 1,556.1 um², and the six come to 9,336.6 um².
+Utilization is the standard-cell area (taps and buffers included, fill and
+decap left out) plus the macro area, over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - slice outline
+     - derivation
+     - value
+   * - standard-cell area, estimate
+     - macros at three quarters of the placed area, 9,336.6 / 3
+     - 3,112 um² (0.124 um² a cell at 25,000)
+   * - standard-cell area, measured
+     - first synthesis, then first placement
+     - pending
+   * - core area
+     - (9,336.6 + 3,112) / 0.53
+     - 23,488 um²
+   * - height
+     - √(1.5 x 23,488), up to a whole row of 0.27 um
+     - 187.92 um (696 rows)
+   * - width
+     - height / 1.5, up to a whole site of 0.054 um
+     - 125.17 um
+   * - gaps between macro rows
+     - (187.92 − 3 x 46.8) / 2
+     - 23.76 um
+   * - bank channel
+     - see below
+     - 30.0 um
+   * - band at the pins
+     - 125.17 − 2 x 33.25 − 30
+     - 28.67 um
+
+The outline is derived again from the measured cell area in the same way, at
+a 1.5:1 aspect. The estimate gives a utilization of 52.9% at the rounded
+outline.
+
+Each macro has its 256 read pins and 256 write pins on consecutive M4 tracks
+of its pin edge, the write pins 19.5 um above the read pins. Every bit runs
+from its read pin to the bank register and back to its write pin, so each
+macro's half of the channel carries at least 256 vertical wires over that
+distance. A 15 um half has 416 M3 and 312 M5 tracks, 364 at a 0.5 adjustment,
+which leaves room for the lane, address and count wires. A 24 um channel would
+give 291 tracks a half and leave almost nothing. The channel is therefore
+30 um, and the bank channel is the first thing judged at global route.
+
+The three bank channels form one column, free of macros from north to south.
+Each pair channel counts its eight lanes, the north and south pair counts run
+to the middle channel on M3 and M5, and only the 64 flags run west to the
+band. The address, the write lane and control run east through the gaps, and
+the flags west. Because the macros block M1 to M4, the gaps are the only
+horizontal paths through the slice. The farthest macro is about one slice
+width from the pins, and its read path stays inside its own channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - macros
+     - row
+     - x (R0)
+     - y
+     - orientation
+   * - 0, 1
+     - 0 (north)
+     - 28.67, 91.92
+     - 141.12
+     - MY, R0
+   * - 2, 3
+     - 1
+     - 28.67, 91.92
+     - 70.56
+     - MY, R0
+   * - 4, 5
+     - 2 (south)
+     - 28.67, 91.92
+     - 0
+     - MY, R0
+
+Positions are the lower left corners at the estimated outline, and follow the
+outline when it is derived again. Each macro has a 1 um keep-out on every edge
+that faces standard cells and none on an edge flush with the slice's boundary.
+Every strip of rows beside a macro (band, channel and gaps) is at least 14 um
+wide, so that its rows get well taps.
+
+Every slice pin is on M4 on the spine-facing edge. The beat, link-state,
+configuration and credit pins are in the north half, the record pins in the
+south half, and the clock pin at the middle, where the spine's tap meets it.
+
+Top
+~~~
+
+From north to south the top has a full-width north band, four rows of slice
+pairs with plain channels between the rows, and a full-width south band. The
+spine runs down the middle between the slice columns, and each row's stations
+sit in it beside that row's slice pins. Row r holds ``u_slice_r`` in the west
+column (MY) and ``u_slice_{r+4}`` in the east column (R0).
+
+The worst horizontal cut through the spine is just above the first row's
+stations, where every downward bus still runs together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - signals at the worst cut
+     - bits
+   * - eight input buses, ``in_valid`` and ``in_data``
+     - 8 x 77 = 616
+   * - link state, ``link_usable``
+     - 8 x 24 = 192
+   * - thresholds
+     - 8 x 5 = 40
+   * - aging ticks
+     - 8
+   * - ``in_credit`` and ``in_pause``, upward
+     - 16
+   * - core reset, one for each slice
+     - 8
+   * - total
+     - 880 (952 at ``LINKS`` = 32)
+
+The buses run on M5 and M7, whose pitches are 0.048 and 0.064 um. At a 0.5
+adjustment they give 10.4 + 7.8 = 18.2 tracks a micron, so the cut needs at
+least 880 / 18.2 = 48 um. We make the spine 60 um wide, 1,094 tracks, so that
+the cut uses 80% of them (87% at ``LINKS`` = 32) and the rest serves the M5
+power straps and the stations' pin access. The spine is sized before any bus
+is routed over a slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - top outline
+     - derivation
+     - value
+   * - spine
+     - the worst cut, above
+     - 60 um
+   * - width
+     - 2 x 125.17 + 60
+     - 310.3 um
+   * - north band
+     - see below
+     - 25 um
+   * - plain channels between rows
+     - three, no cells
+     - 10 um each
+   * - south band
+     - record FIFOs, see below
+     - 41 um
+   * - height
+     - 25 + 4 x 187.92 + 3 x 10 + 41
+     - 847.7 um
+   * - aspect
+     - 847.7 / 310.3
+     - 2.73:1
+
+The north band holds about 2,600 flops, the AHB slave and its registers among
+them, which with their logic fill about a quarter of its area. Its height is
+set by its wiring rather than its cells. About 440 bits arrive from the pins on each side of
+the spine, and 25 um of M4 and M6 gives 456 tracks at a 0.5 adjustment, which
+is too tight with the band's own wiring. The slices leave M6 and M7 free, so
+the buses from the outer pins run over the top row's slices on M6 and M7
+instead of widening the band.
+
+The south band holds eight FIFOs of 24 beats, 8 x 24 x 76 = 14,592 flops, or
+5,319 um² of ``SDFHx1_ASAP7_75t_R``. With read multiplexers and write enables
+estimated at a quarter of that again, 6,650 um² at 53% across 310.3 um needs
+a band of 41 um. The band's height is set again from the first synthesis of
+the top.
+
+The longest hops are from the north band to the fourth row's stations and from
+the first row's stations to the south band, each about 700 um along the spine
+plus up to 150 um across a band, in one cycle. The bus plan gives each spine
+bus its stations, layer pair, repeater spacing and any feedthroughs, and the
+flow checks the routed top against it.
+
+Pins
+~~~~
+
+The cell buses and the link state enter on the north edge and the records
+leave on the south edge, spread over the whole edge on M5 and M7. The AHB-Lite
+pins, ``hclk``, ``hresetn`` and ``core_rst_n`` are at the north end of the
+west edge beside the AHB slave. ``core_clk`` is at mid-height of the west
+edge. The scan pins of slice k's chains are on the west edge at the height of
+slice k's row, those of the spine's chains near the bands, and ``scan_en`` at
+mid-height. West edge pins are on M4 and M6.
+
+Power
+-----
+
+Static IR drop is at most 3% of the supply on each rail, shared as 1% inside a
+slice and 2% in the top, because the drops of the two levels add. Every SRAM
+counts at 5 mW, 30 mW a slice and 240 mW in all, and the cells count with the
+workload's activity.
+
+A slice has M1 and M2 follow-pin rails and vertical M5 straps over its whole
+area. Over the macros the straps also tie the SRAMs' M4 power pins. The M5
+straps are the slice's power pins. The top has its own rails and M5 straps in
+the bands and the spine, and horizontal M8 and vertical M9 straps over the
+whole subsystem, with via stacks from M8 to every slice strap that it crosses.
+The grid is fed at bump landing points on M9, at about a 50 um pitch for each
+rail and each the size of a pad, about 6 by 17 points a rail. It is not fed
+along all its straps, so the drop is a real figure.
+
+Routing layers
+--------------
+
+Slices route signals on M1 to M5 and the top on M1 to M7. M8 and M9 carry only
+power. Inside a slice the reduction runs vertically on M3 and M5 in the
+channel column, and the gaps carry the horizontal wires on M2 and M4. In the
+top the spine's buses run on M5 and M7, and buses cross over slices on M6 and
+M7 only.
+
+Scan
+----
+
+Scan is full scan with SDFH flops. Each chain holds the flops of one clock
+domain and of one level, holds at most 2,500 flops, and never ends on a
+synchronizer's first stage. The two reset synchronizers keep their
+asynchronous clear and stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - chains
+     - flops
+     - flops a chain, estimate
+   * - 0 to 15
+     - slice k on chains 2k and 2k+1, about 4,300 a slice
+     - about 2,150
+   * - 16 to 23
+     - the spine's ``core_clk`` flops, about 18,700
+     - about 2,340
+   * - 24
+     - the spine's ``hclk`` flops
+     - a few hundred
+
+The scan flops are swapped in after the floorplan and the chains stitched by
+location after global placement. The SRAMs' ``ce_in`` and ``we_in`` are held
+off while ``scan_en`` is 1, so shifting never changes the table, and a
+functional reset must follow any shift.
+
+Size estimate
+-------------
+
+These counts come from the register widths above and are estimates until the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - part
+     - flops
+     - note
+   * - slice banks, 6 x 256
+     - 1,536
+     - bank registers
+   * - slice pair counts and flags
+     - 832
+     - 3 x 64 x 4 and 64
+   * - slice aging, 384 x 3
+     - 1,152
+     - counters and pending bits
+   * - slice band, other
+     - about 800
+     - ports, skid, pipeline control, record register, credits
+   * - south band FIFOs
+     - 14,592
+     - 24 beats x 76 x 8
+   * - north band
+     - about 2,600
+     - ports, credits, timers, link state, registers, counters
+   * - stations
+     - about 1,500
+     - 8 x about 190
+
+The slice comes to about 4,300 flops, in line with the planned 25,000 cells.
+The spine comes to about 18,700 flops and, with the FIFOs' read multiplexers,
+about twice its planned 15,000 cells. Most of that is the 24-beat record FIFO.
+
+Model check
+-----------
+
+The message protocol between the spine and one slice (beats, markers, credits,
+holes and records) is model-checked with ``make model``, cycle by cycle as
+above. The model checks that record slots are conserved, that the north band
+never holds the clear reserve, that records leave in update order, that no
+FIFO overflows, that no beat falls in a hole or collides with a clear, that a
+pending entry is committed and an offered beat accepted within a bounded time
+while ``rec_ready`` is high, and that no update slot is lost under sustained
+load. What each model leaves out, and what it found, is recorded in the
+Trapani-RTD model check document.
+
+**Pending, model check:** results of ``make model`` to be entered here.
+
+Status
+------
+
+Nothing in this document has been measured yet. The slice and top outlines,
+the band heights, the flop counts and the SRAM timing are estimates, and the
+figures that rest on the SRAM's typical view stay estimates after layout. The
+measured cell area, the value of ``LINKS`` and the model-check results are
+marked as pending above, and the run records will give every measured figure.
