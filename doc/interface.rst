@@ -6,7 +6,7 @@ element. Reachability cells arrive on eight north buses, one for each slice,
 and every update leaves on the matching south bus as a two-beat record. This
 document gives what is seen at the ports and registers, fully enough to verify
 the block from. Sizes are given for ``LINKS`` = 24 links a slice, the value
-set in ``rtd_pkg``; other values scale as the names show.
+set in ``rtd_pkg``. Other values scale as the names show.
 
 Cycles are counted in ``core_clk`` edges. "Accepted at edge e" means that
 valid and ready were both high in the cycle that ends at edge e.
@@ -124,14 +124,14 @@ A beat is 76 bits in both directions.
      - 1 in both beats of a record made by an aging clear, else 0
 
 A slice's table has 64 groups of 64 destinations for each of its links. A cell
-beat replaces the 64 bits of its link and group: the table is not ORed. The
+beat replaces the 64 bits of its link and group, and is not ORed into them. The
 record for a beat is two beats with the beat's link and group. Beat 1 carries
 the new lane, which is the cell beat's bits 63:0, or zero for an aging clear.
 Beat 2 carries flag d = 1 where fewer than ``threshold[k]`` usable links of the
 slice reach destination 64g+d after the update. A link is usable when its
 ``link_state`` bit and its enable bit are both 1. The two beats of a record
-leave on consecutive accepted transfers of the slice's south bus; records of
-one slice never interleave.
+leave on consecutive accepted transfers of the slice's south bus, and records
+of one slice never interleave.
 
 A cell beat whose link field is ``LINKS`` or more is accepted, dropped, and
 counted in the slice's DROPPED counter. It makes no record and takes no record
@@ -148,7 +148,7 @@ Cell bus
   one beat every two cycles);
 * slice k is not in a hole for aging clears.
 
-``cell_ready`` may fall while ``cell_valid`` is high; a beat is transferred
+``cell_ready`` may fall while ``cell_valid`` is high. A beat is transferred
 only when both are high. Accepted beats of one slice are applied in the order
 of acceptance.
 
@@ -160,7 +160,7 @@ exactly 11 edges after its cell beat was accepted, for every slice and every
 traffic pattern, and the first beat one edge before. Records therefore leave
 in the order in which their beats entered, across all slices. With
 ``rec_ready`` low the records wait in the slice's record FIFO, which holds 12
-records (24 beats); the credit scheme never lets it overflow, and
+records (24 beats). The credit scheme never lets it overflow, and
 ``cell_ready`` falls once the north band has no credit left.
 
 An aging clear also makes records, one for each of its four groups, with bit
@@ -186,14 +186,14 @@ missed aging ticks and 3 means expired.
 * A tick advances every counter that is not expired. A counter that reaches 3
   sets its pending bit.
 * A cell beat of a link and block sets the counter to 0 and clears the
-  pending bit. A beat and a tick at the same edge: the beat wins.
+  pending bit. When a beat and a tick act at the same edge, the beat wins.
 * A pending entry is cleared by four clear beats, for groups 4b to 4b+3 in
   that order, which zero the link's lanes and make four records. The
   sequence is committed when its first clear beat enters the slice's
-  pipeline, and only if the pending bit is still set then; committing
+  pipeline, and only if the pending bit is still set then. Committing
   clears the pending bit and leaves the counter expired, so a silent link is
   cleared once.
-* A cell beat accepted before the hole is applied before the clears; one
+* A cell beat accepted before the hole is applied before the clears, and one
   accepted after it is applied after them.
 * A core reset leaves every counter expired with no pending bit.
 
@@ -201,7 +201,7 @@ Holes
 ~~~~~
 
 Clear beats take update slots that no accepted beat claims. The slice asks
-the north band for a hole; the north band holds ``cell_ready[k]`` low for
+the north band for a hole, and the north band holds ``cell_ready[k]`` low for
 the length of the hole and sends a marker down the beat path in the first
 slot of the hole. The marker reaches the slice exactly like a beat accepted
 at that edge. The first clear beat takes the marker's slot and the other three
@@ -238,13 +238,13 @@ AHB reset alone
   The configuration keeps its values and traffic continues. An access whose
   address phase falls in the first cycle after ``hresetn`` rises, while the
   slave's own reset is still being released, is held with ``hreadyout`` low
-  and then carried out or answered with ERROR; it is never lost with OKAY.
+  and then carried out or answered with ERROR. It is never lost with OKAY.
 
 Register handshake
   The slave holds each access's address, data and direction in registers that
   have no reset and change only when a new access is loaded, and raises a
-  request; the core side acts on a request edge it has seen since its own
-  reset, and acknowledges; the slave completes when it sees the acknowledge.
+  request. The core side acts on a request edge it has seen since its own
+  reset, and acknowledges. The slave completes when it sees the acknowledge.
   Either side starts a transfer only from the idle phase it sees, so a reset of
   either side can cut a transfer short but never pairs an old acknowledge with
   a new request.
@@ -311,8 +311,8 @@ The counters wrap at 2^32. A read returns a snapshot taken when the core side
 serves the access.
 
 A configuration change reaches the slices through the same registers as link
-state. An update in flight at that moment may use the old or the new value;
-which one is not specified, and every update after it uses the new one.
+state. An update in flight at that moment may use the old or the new value.
+Which one is not specified, and every update after it uses the new one.
 
 Slice ports (``rtd_slice``)
 ---------------------------
