@@ -1,0 +1,29 @@
+# rtd_slice global placement, scan chains and the checks that CI holds it to
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/checks.tcl
+
+read_kit_views
+read_db $build/floorplan/$design.odb
+read_constraints_strictly $::env(SDC_FUNC)
+set_kit_wires
+set_kit_dont_use
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# A first placement without timing gives the flops their places, by which the chains are
+# stitched before any buffer joins the tied scan outputs.
+global_placement -density 0.6
+stitch_scan_chains scan_in scan_out 2 [expr {20 * $row_height}]
+
+# The SRAMs take three quarters of the core, and the logic is packed towards their pins and
+# the ports rather than spread over the free rows.
+global_placement -timing_driven -density 0.6
+
+estimate_parasitics -placement
+check_constrained
+check_macros
+check_supplies 0
+
+report_design_area
+report_worst_slack -max
+report_tns
+save_stage $build/global $design
