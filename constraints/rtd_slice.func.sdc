@@ -21,16 +21,21 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every port meets a station register beside the slice pins. That register's clock-to-output
-# (about 60 ps at SS), a hop of under 20 um with its buffer (about 40) and the skew between the
-# two trees (about 40) take 140 ps, and the inputs get 170 (18% of the period).
+# Every port meets a station register beside the slice pins, one cycle away. Outside the slice
+# are the station's clock-to-output (about 115 ps for SDFHx1 at SS) or its setup (about 45 ps),
+# a buffered wire and the skew between the trees, and each side of the hop gets 30% of the period.
 set outside [at_mean_arrival core_clk]
-set slice_inputs [get_ports {core_rst_n in_valid in_data[*] out_credit link_usable[*] threshold[*] aging_tick scan_in[*]}]
-set_input_delay {*}$outside -max 170 $slice_inputs
+set slice_inputs [get_ports {core_rst_n in_valid in_data[*] out_credit link_usable[*] threshold[*] aging_tick}]
+set_input_delay {*}$outside -max 282 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 
-# The outputs all leave from slice registers. Outside, the station's setup (about 60 ps with its
-# scan mux), the same hop and skew, and room for a repeater take 260 ps (28% of the period).
-set slice_outputs [get_ports {in_credit in_pause out_valid out_data[*] scan_out[*]}]
-set_output_delay {*}$outside -max 260 $slice_outputs
+set slice_outputs [get_ports {in_credit in_pause out_valid out_data[*]}]
+set_output_delay {*}$outside -max 282 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
+
+# The scan ports carry no data with scan_en at 0, but a false path would leave the first flop of
+# each chain unconstrained, so they get the same budget as the rest.
+set_input_delay {*}$outside -max 282 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 282 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -21,18 +21,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The chains run through the spine's stations like the functional ports, but the tester's clock is
-# slow, so the scan ports get a fifth of its period each way.
+# The tester gets 30% of the period at the top's pins, and the slice's scan ports are wired
+# straight to them across the top, which adds up to 2 ns: 5 ns outside on every port.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 2000 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set slice_inputs [get_ports {core_rst_n in_valid in_data[*] out_credit link_usable[*] threshold[*] aging_tick scan_in[*]}]
+set_input_delay {*}$outside -max 5000 $slice_inputs
+set_input_delay {*}$outside -min 0 $slice_inputs
 
-# The functional ports hold still while the chains shift, and get the same fifth.
-set held_inputs [get_ports {core_rst_n in_valid in_data[*] out_credit link_usable[*] threshold[*] aging_tick}]
-set_input_delay {*}$outside -max 2000 $held_inputs
-set_input_delay {*}$outside -min 0 $held_inputs
-set held_outputs [get_ports {in_credit in_pause out_valid out_data[*]}]
-set_output_delay {*}$outside -max 2000 $held_outputs
-set_output_delay {*}$outside -min 0 $held_outputs
+set slice_outputs [get_ports {in_credit in_pause out_valid out_data[*] scan_out[*]}]
+set_output_delay {*}$outside -max 5000 $slice_outputs
+set_output_delay {*}$outside -min 0 $slice_outputs
