@@ -20,8 +20,9 @@ proc check_constrained {} {
   puts "check: every endpoint constrained"
 }
 
-# Macros must lie inside the core on the manufacturing grid, fixed, and apart from each other.
-proc check_macros {} {
+# Macros must lie inside the core on the manufacturing grid, fixed, apart from each other and
+# in one of the planned orientations.
+proc check_macros {orientations} {
   set block [ord::get_db_block]
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set core [$block getCoreArea]
@@ -39,6 +40,10 @@ proc check_macros {} {
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       puts "check: macro $name lies outside the core"
+      incr faults
+    }
+    if {[$inst getOrient] ni $orientations} {
+      puts "check: macro $name stands in [$inst getOrient]"
       incr faults
     }
     if {$x % $grid || $y % $grid} {
@@ -88,4 +93,155 @@ proc check_supplies {legal} {
     }
   }
   puts "check: every supply pin connected, every grid whole"
+}
+
+# Utilization as the plan counts it: cells with taps and buffers, and macros, over the core.
+proc check_utilization {least most} {
+  set block [ord::get_db_block]
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  set percent [expr {100 * $area / ([$core dx] * double([$core dy]))}]
+  if {$percent < $least || $percent > $most} {
+    error [format "check: utilization %.1f%% outside %s to %s%%" $percent $least $most]
+  }
+  puts [format "check: utilization %.1f%%" $percent]
+}
+
+# Every signal pin on one edge of the die and on one layer.
+proc check_pins {edge layer} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set faults 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set on_edge [dict get [list \
+          west [expr {[$box xMin] == [$die xMin]}] \
+          east [expr {[$box xMax] == [$die xMax]}] \
+          south [expr {[$box yMin] == [$die yMin]}] \
+          north [expr {[$box yMax] == [$die yMax]}]] $edge]
+        if {!$on_edge || [[$box getTechLayer] getName] ne $layer} {
+          puts "check: pin [$term getName] is not on the $edge edge on $layer"
+          incr faults
+        }
+      }
+    }
+  }
+  if {$faults} {
+    error "check: $faults pins off the $edge edge or $layer"
+  }
+  puts "check: every pin on the $edge edge on $layer"
+}
+
+# No row within the keep-out of a macro, and no supply or routing layer above the top layer.
+proc check_keepouts {halo top_layer} {
+  set block [ord::get_db_block]
+  set margin [expr {round($halo * [$block getDbUnitsPerMicron]) - 1}]
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMin] < [$box xMax] + $margin && [$box xMin] - $margin < [$area xMax]
+          && [$area yMin] < [$box yMax] + $margin && [$box yMin] - $margin < [$area yMax]} {
+        puts "check: row [$row getName] inside the keep-out of [$inst getName]"
+        incr faults
+      }
+    }
+  }
+
+  set top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  if {[$block getMaxRoutingLayer] > $top} {
+    puts "check: signal routing reaches above $top_layer"
+    incr faults
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        if {[[$wire getTechLayer] getRoutingLevel] > $top} {
+          puts "check: supply [$net getName] has a wire on [[$wire getTechLayer] getName]"
+          incr faults
+          break
+        }
+      }
+    }
+  }
+  if {$faults} {
+    error "check: $faults keep-out or layer faults"
+  }
+  puts "check: keep-outs clear, nothing above $top_layer"
+}
+
+# Scan flops, and the chain's end port, that a net reaches through buffers and inverters,
+# which repair adds.
+proc chain_successors {net end} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    if {$end in [$net getBTerms]} {
+      lappend found $end
+    }
+  }
+  return $found
+}
+
+# Each chain runs from its scan input through scan flops to its scan output, and together the
+# chains hold every flop once.
+proc check_scan_chains {scan_in scan_out chains} {
+  set block [ord::get_db_block]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^S?DF} [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set seen {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [$block findBTerm "${scan_out}\[$chain\]"]
+    set net [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+      set next [chain_successors $net $end]
+      if {[llength $next] != 1} {
+        error "check: chain $chain branches or stops after $length flops"
+      }
+      if {$next eq $end} break
+      if {[string match *dbBTerm* $next]} {
+        error "check: chain $chain reaches port [$next getName]"
+      }
+      if {[dict exists $seen [$next getName]]} {
+        error "check: [$next getName] is twice in the scan chains"
+      }
+      dict set seen [$next getName] $chain
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    puts "check: chain $chain holds $length flops"
+  }
+  if {[dict size $seen] != $flops} {
+    error "check: the chains hold [dict size $seen] of $flops flops"
+  }
 }

@@ -20,8 +20,12 @@ global_placement -timing_driven -density 0.6
 
 estimate_parasitics -placement
 check_constrained
-check_macros
+check_macros {MY R0}
 check_supplies 0
+check_utilization 50 56
+check_pins west M4
+check_keepouts $sram_halo M5
+check_scan_chains scan_in scan_out 2
 
 report_design_area
 report_worst_slack -max
