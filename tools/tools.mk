@@ -20,7 +20,7 @@ FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 refresh_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-ci slice-eqcheck slice-links slice-picture
+.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-ci slice-eqcheck slice-links slice-picture
 FORCE:
 
 # synthesis
@@ -64,9 +64,27 @@ $(SLICE)/place/rtd_slice.def: $(SLICE)/place.key
 	$(call run_layout,$(SLICE_FLOW)/place.tcl,$(@D)/place.log)
 	grep -h '^check:\|^placed:' $(@D)/place.log
 
+$(SLICE)/cts.key: $(SLICE)/place/rtd_slice.def FORCE
+	$(call refresh_key,$< $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/cts.tcl $(SLICE_SDC),)
+
+$(SLICE)/cts/rtd_slice.def: $(SLICE)/cts.key
+	mkdir -p $(@D)
+	$(call run_layout,$(SLICE_FLOW)/cts.tcl,$(@D)/cts.log)
+	grep -h '^check:\|^cts:' $(@D)/cts.log
+
+$(SLICE)/route.key: $(SLICE)/cts/rtd_slice.def FORCE
+	$(call refresh_key,$< $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/route.tcl $(SLICE_SDC),)
+
+$(SLICE)/route/rtd_slice.def: $(SLICE)/route.key
+	mkdir -p $(@D)
+	$(call run_layout,$(SLICE_FLOW)/route.tcl,$(@D)/route.log)
+	grep -h '^check:\|^route:\|GRT-9010\|DRT-0199' $(@D)/route.log | tail -6
+
 slice-floorplan: $(SLICE)/floorplan/rtd_slice.def
 slice-global: $(SLICE)/global/rtd_slice.def
 slice-place: $(SLICE)/place/rtd_slice.def
+slice-cts: $(SLICE)/cts/rtd_slice.def
+slice-route: $(SLICE)/route/rtd_slice.def
 slice-ci: slice-global slice-eqcheck
 
 # The first synthesis at every allowed LINKS, from scratch copies of the package.
