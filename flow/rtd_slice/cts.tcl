@@ -1,0 +1,70 @@
+# rtd_slice clock tree: registers balanced, SRAM clocks tapped ahead of their bank registers
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/checks.tcl
+
+read_kit_views
+read_db $build/place/$design.odb
+read_sdc $::env(SDC_FUNC)
+set_kit_wires
+set_kit_dont_use
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# The tree is routed high, so its wires are priced on M5 rather than the platform's mean.
+set_wire_rc -clock -layer M5
+
+# The SRAM clock pins leave the net while the tree is built, so that the builder balances the
+# registers alone and puts no SRAM on a tree of its own.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $inst
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+  -max_skew 30
+
+# Each SRAM clock then joins the net in front of its bank's clock gate. The gate and the leaf
+# buffers behind it put the bank register about 40 ps later, which meets the SRAM's input hold
+# by skew and lends that time to the read path.
+foreach inst $sram_clocks {
+  regsub {u_sram\.u_macro$} [$inst getName] {u_bank_gate.u_icg} gate_name
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $gate_name for [$inst getName]"
+  }
+  [$inst findITerm clk] connect [[$gate findITerm CLK] getNet]
+}
+
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+check_supplies 1
+
+# reports
+set reports $build/cts
+file mkdir $reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/skew.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
+foreach inst $sram_clocks {
+  set bank [get_pins -of_objects [get_cells [regsub {u_sram\.u_macro$} [$inst getName] {bank_word[0]*}]] -filter "name == CLK"]
+  set sram_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  set bank_arrival [get_property $bank arrival_max_rise]
+  puts [format "cts: %s clock %.1f ps, bank register %.1f ps, ahead by %.1f ps" \
+    [$inst getName] $sram_arrival $bank_arrival [expr {$bank_arrival - $sram_arrival}]]
+}
+puts "cts: setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts "cts: hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+save_stage $build/cts $design
