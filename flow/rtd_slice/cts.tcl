@@ -45,6 +45,34 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Where a gate sits high in the tree the SRAM would run far ahead, and the paths into it would
+# lose that time, so a buffer at the SRAM's clock pin, of the size that comes nearest, takes the
+# lead back towards 40 ps.
+proc sram_lead {inst} {
+  set bank [get_pins -of_objects [get_cells [regsub {u_sram\.u_macro$} [$inst getName] {bank_word[0]*}]] -filter "name == CLK"]
+  expr {[get_property $bank arrival_max_rise] - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $sram_clocks {
+  if {[sram_lead $inst] <= 60} continue
+  lassign [[[$inst findITerm clk] getBBox] ll] x y
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_delay -net_name sram_clock_delay]
+  set best ""
+  foreach cell {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set miss [expr {abs([sram_lead $inst] - 40)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $cell $miss]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+}
+estimate_parasitics -placement
+
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
@@ -58,11 +86,7 @@ report_clock_skew -digits 1 > $reports/skew.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
 foreach inst $sram_clocks {
-  set bank [get_pins -of_objects [get_cells [regsub {u_sram\.u_macro$} [$inst getName] {bank_word[0]*}]] -filter "name == CLK"]
-  set sram_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  set bank_arrival [get_property $bank arrival_max_rise]
-  puts [format "cts: %s clock %.1f ps, bank register %.1f ps, ahead by %.1f ps" \
-    [$inst getName] $sram_arrival $bank_arrival [expr {$bank_arrival - $sram_arrival}]]
+  puts [format "cts: %s clocked %.1f ps ahead of its bank register" [$inst getName] [sram_lead $inst]]
 }
 puts "cts: setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 puts "cts: hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
