@@ -103,9 +103,15 @@ slice-links: $(foreach links,$(LINKS_SWEEP),$(SLICE)/links/L$(links)/cells.txt)
 	python3 $(ROOT)/tools/cell_table.py $^ | tee $(SLICE)/links/table.txt
 
 # Pictures come from OpenROAD itself, since the layout tool draws none.
-slice-picture: $(SLICE)/place/rtd_slice.def
-	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(SLICE) openroad -exit -no_init $(SLICE_FLOW)/picture.tcl \
-	  > $(SLICE)/place/picture.log 2>&1 || { tail -5 $(SLICE)/place/picture.log; exit 1; }
+PICTURE_STAGE ?= place
+PICTURE_RESOLUTION ?= 0.2
+PICTURE_WIDTH ?= 360
+
+slice-picture: $(SLICE)/$(PICTURE_STAGE)/rtd_slice.def
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(SLICE) PICTURE_STAGE=$(PICTURE_STAGE) \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init $(SLICE_FLOW)/picture.tcl \
+	  > $(SLICE)/$(PICTURE_STAGE)/picture.log 2>&1 || { tail -5 $(SLICE)/$(PICTURE_STAGE)/picture.log; exit 1; }
+	convert $(SLICE)/$(PICTURE_STAGE)/rtd_slice.png -resize $(PICTURE_WIDTH)x $(SLICE)/$(PICTURE_STAGE)/rtd_slice_small.png
 
 # Equivalence of the last CI netlist (scan flops in, chains stitched) with the RTL, with shift off.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with the
