@@ -88,7 +88,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
 foreach inst $sram_clocks {
   puts [format "cts: %s clocked %.1f ps ahead of its bank register" [$inst getName] [sram_lead $inst]]
 }
-puts "cts: setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts "cts: setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 puts "cts: hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 save_stage $build/cts $design

@@ -26,10 +26,12 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "route: repaired setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts "route: repaired setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 puts "route: repaired hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 save_stage $build/groute $design
 
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 check_placement -verbose
+check_supplies 1
+report_design_area
 save_stage $build/route $design
