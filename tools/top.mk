@@ -1,0 +1,78 @@
+# Synthesis (gatesyn) and layout (laypnr) of the subsystem top, with the slices as hardened blocks
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+export PLATFORM_DIR THREADS
+
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+
+TOP := $(ROOT)/build/rtd_top
+TOP_FLOW := $(ROOT)/flow/rtd_top
+TOP_SDC := $(ROOT)/constraints/rtd_top.func.sdc
+TOP_UNITS := rtd_top rtd_north_port rtd_link_mask rtd_in_station rtd_out_station rtd_south_port \
+	rtd_record_fifo rtd_regs rtd_ahb_slave rtd_counter rtd_hold_register rtd_pipe rtd_sync \
+	rtd_reset_sync rtd_clock_gate
+TOP_RTL := $(ROOT)/rtl/rtd_pkg.sv $(ROOT)/rtl/rtd_map_pkg.sv $(foreach unit,$(TOP_UNITS),$(ROOT)/rtl/$(unit).sv)
+TOP_FLOW_FILES := $(wildcard $(ROOT)/flow/lib/*.tcl) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/bus_plan.csv
+
+# The slice's abstract and slow-corner view, as its flow writes them
+SLICE_LEF ?= $(ROOT)/build/rtd_slice/abstract/rtd_slice.lef
+SLICE_LIB ?= $(ROOT)/build/rtd_slice/abstract/rtd_slice_SS.lib
+export SLICE_LEF SLICE_LIB
+
+# A stage runs again only when the content of what it reads changes.
+top_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture
+FORCE:
+
+# synthesis
+$(TOP)/synth.key: FORCE
+	$(call top_key,$(TOP_RTL) $(ROOT)/tools/synth_top.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF),$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+$(TOP)/synth/rtd_top.v: $(TOP)/synth.key
+	mkdir -p $(@D)
+	cd $(ROOT) && SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  gatesyn --run-record $(@D)/record.json tools/synth_top.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(@D)/synth.log
+
+top-synth: $(TOP)/synth/rtd_top.v
+
+# layout stages
+TOP_ENV = BLOCK_BUILD=$(TOP) SDC_FUNC=$(TOP_SDC) NETLIST=$(TOP)/synth/rtd_top.v
+run_top = cd $(ROOT) && $(TOP_ENV) laypnr -exit $(1) > $(2) 2>&1 || { grep -h 'ERROR\|^Error\|^check:' $(2) | tail -20; exit 1; }
+
+$(TOP)/floorplan.key: $(TOP)/synth/rtd_top.v FORCE
+	$(call top_key,$< $(TOP_FLOW_FILES) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),)
+
+$(TOP)/floorplan/rtd_top.def: $(TOP)/floorplan.key
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/floorplan.tcl,$(@D)/floorplan.log)
+	grep -h '^floorplan: die\|^Design area' $(@D)/floorplan.log
+
+$(TOP)/place.key: $(TOP)/floorplan/rtd_top.def FORCE
+	$(call top_key,$< $(TOP_FLOW_FILES) $(TOP_SDC),)
+
+$(TOP)/place/rtd_top.def: $(TOP)/place.key
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/place.tcl,$(@D)/place.log)
+	grep -h '^check:\|^worst slack\|^tns\|^Design area' $(@D)/place.log
+
+$(TOP)/congestion/cut.txt: $(TOP)/place/rtd_top.def
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/congestion.tcl,$(@D)/congestion.log)
+	cat $@
+
+top-floorplan: $(TOP)/floorplan/rtd_top.def
+top-place: $(TOP)/place/rtd_top.def
+top-congestion: $(TOP)/congestion/cut.txt
+
+# Pictures come from OpenROAD itself, since the layout tool draws none. The documents keep a copy.
+top-picture: $(TOP)/place/rtd_top.def
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(TOP) openroad -exit -no_init $(TOP_FLOW)/picture.tcl \
+	  > $(TOP)/place/picture.log 2>&1 || { tail -5 $(TOP)/place/picture.log; exit 1; }
+	cp $(TOP)/place/rtd_top.png $(ROOT)/doc/rtd_top_place.png
