@@ -1,0 +1,71 @@
+# rtd_top: views, names and outline shared by its stages
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+source $flow_root/lib/kit.tcl
+source $flow_root/lib/scan.tcl
+source [file join [file dirname [info script]] netlist.tcl]
+
+set design rtd_top
+set build $::env(BLOCK_BUILD)
+set_thread_count $::env(THREADS)
+
+# The fractional drives are barred as in synthesis, and DFFHQx4 has no scan twin.
+proc read_top_views {} {
+  read_kit_views
+  read_lef $::env(SLICE_LEF)
+  read_liberty $::env(SLICE_LIB)
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4*}
+}
+
+# M8 and M9 carry the grid only, and the platform leaves them without resistance.
+proc set_top_wires {} {
+  set_kit_wires
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+set slice_master rtd_slice
+set site_width 0.054
+set row_height 0.27
+
+# Every band edge sits on a multiple of 2.16 um, which is whole rows (0.27) and whole M4
+# tracks (0.048), so the slices' M4 pins land on the top's tracks.
+set band_step 2.16
+
+# Spine between the slice columns, sized at the worst cut in the bus plan
+set spine_width [expr {1112 * $site_width}]
+
+# Plain channel between slice rows, and the bands
+set channel_height [expr {1 * $band_step}]
+set north_band_height [expr {12 * $band_step}]
+set south_band_height [expr {21 * $band_step}]
+
+# slice k of a column is in row k from the north
+set slice_rows 4
+
+# Registers of each band, by instance name, and its output ports. Every band has a fence that
+# also takes in the logic in front of these registers and behind these ports.
+set north_band_registers {u_ahb.* u_regs.* u_core_reset_sync.* u_ahb_reset_sync.* u_regs_reset.* g_spine*.u_north.* g_spine*.u_link_mask.*}
+set north_band_ports {cell_ready[*] hreadyout hrdata[*] hresp}
+set south_band_registers {g_spine*.u_south.*}
+
+# the slice index in the name of a per-slice spine cell
+set slice_index_pattern {^g_spine\\?\[(\d+)\\?\]}
+
+# Stations stand in the spine next to the slice pins they serve
+set station_depth 8.1
+set station_margin 4.32
+
+proc slice_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} continue
+    if {![regexp {(\d+)\D*$} [$inst getName] -> index]} {
+      error "slice [$inst getName] has no index in its name"
+    }
+    lappend found [list $index $inst]
+  }
+  if {[llength $found] != 2 * $::slice_rows} {
+    error "expected [expr {2 * $::slice_rows}] slices, found [llength $found]"
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
