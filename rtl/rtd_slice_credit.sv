@@ -1,0 +1,66 @@
+// Record credits and hole requests of the slice
+module rtd_slice_credit
+  import rtd_pkg::*;
+(
+  input  logic clk,
+  input  logic in_reset,
+  input  logic running,
+  input  logic out_credit,
+  input  logic commit,
+  input  logic any_pending,
+  input  logic sequence_active,
+  input  logic marker,
+  output logic in_credit,
+  output logic in_pause,
+  output logic hole_open
+);
+
+  localparam int FREE_W = $clog2(FIFO_RECORDS + 1);
+
+  // free records
+  logic [FREE_W-1:0] free_records;
+  logic [FREE_W-1:0] available;
+  logic grant;
+
+  // A commit takes the four reserved records before a grant is weighed, so the
+  // grant can never hand the reserve to the north band.
+  assign available = free_records
+                     + FREE_W'(out_credit)
+                     - (commit ? FREE_W'(CLEAR_RECORDS) : FREE_W'(0));
+  assign grant = running & (available > FREE_W'(CLEAR_RECORDS));
+
+  always_ff @(posedge clk) begin
+    if (in_reset || !running) begin
+      free_records <= FREE_W'(FIFO_RECORDS);
+      in_credit <= 1'b0;
+    end else begin
+      free_records <= available - FREE_W'(grant);
+      in_credit <= grant;
+    end
+  end
+
+  // hole request
+  logic pause;
+
+  assign pause = running
+                 & any_pending
+                 & (free_records >= FREE_W'(CLEAR_RECORDS))
+                 & ~hole_open
+                 & ~sequence_active;
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      in_pause <= 1'b0;
+      hole_open <= 1'b0;
+    end else begin
+      in_pause <= pause;
+      hole_open <= pause | (hole_open & ~marker);
+    end
+  end
+
+  // credit checks
+  free_in_range: assert property (@(posedge clk) disable iff (in_reset || !running)
+                                  int'(free_records) + int'(out_credit)
+                                  - (commit ? CLEAR_RECORDS : 0) inside {[0:FIFO_RECORDS]});
+
+endmodule
