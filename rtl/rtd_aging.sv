@@ -135,5 +135,7 @@ module rtd_aging
   // aging checks
   marker_only_in_hole: assert property (@(posedge clk) disable iff (in_reset)
                                         marker |-> hole_open);
+  commit_still_pending: assert property (@(posedge clk) disable iff (in_reset)
+                                         commit |-> pending[commit_link][commit_block]);
 
 endmodule
