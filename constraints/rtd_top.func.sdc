@@ -60,6 +60,7 @@ set request_sync [get_pins u_regs.u_request_sync.stage1*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
+# The acknowledge and the running flag cross back into hclk the same way.
 set status_sync [get_pins u_ahb.u_core_sync.stage1*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $status_sync
 set_false_path -hold -from [get_clocks core_clk] -to $status_sync
@@ -88,12 +89,16 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
 
 # scan
-# The tester never shifts at the core rate, so the scan ports get the whole period. Timing them
-# keeps every scan flop constrained, and their hold is the one that the shift mode needs too.
-# The last chain runs through the hclk registers and the others through core_clk registers.
+# The tester never shifts at the core rate, but timing the scan ports keeps every scan flop
+# constrained, and their hold is the one that the shift mode needs too. The outside gets 30% of
+# the period, as the tester does in the shift mode. The last chain runs through the hclk
+# registers and the others through core_clk registers.
 set chains [llength [get_ports scan_in[*]]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set outside [expr {$chain == $chains - 1 ? $ahb_outside : $core_outside}]
-  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+  set period [expr {$chain == $chains - 1 ? 2000 : 941}]
+  set_input_delay {*}$outside -max [expr {0.3 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.3 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -62,6 +62,7 @@ set request_sync [get_pins u_regs.u_request_sync.stage1*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
+# The acknowledge and the running flag cross back into hclk the same way.
 set status_sync [get_pins u_ahb.u_core_sync.stage1*/D]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $status_sync
 set_false_path -hold -from [get_clocks core_clk] -to $status_sync

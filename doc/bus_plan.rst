@@ -108,7 +108,7 @@ Placed result
 
 The placed top of run 012 (placement on a placeholder slice abstract) routes
 globally with every horizontal cut of the spine inside its tracks. The router
-keeps to the layer preferences where it can and moves the rest, so about 110
+keeps to the layer preferences where it can and moves the rest, so about 100
 of the planned M6-M7 bits at the first cut run on M5 and M3. The cut above the
 south band passes through the lower end of the last row's output stations, so
 part of that row's record bus ends below it. Whether the routed design keeps
@@ -123,22 +123,22 @@ to the plan is checked after detailed routing, which has not been run yet.
      - M5 nets (use at 0.5)
      - M7 nets (use at 0.5)
    * - above row 0
-     - 159
-     - 470 (79%)
-     - 263 (64%)
+     - 146
+     - 463 (78%)
+     - 272 (66%)
    * - between rows 0 and 1
-     - 194
-     - 424 (72%)
-     - 290 (70%)
+     - 196
+     - 444 (75%)
+     - 301 (73%)
    * - between rows 1 and 2
-     - 120
-     - 393 (66%)
-     - 309 (75%)
+     - 133
+     - 409 (69%)
+     - 292 (71%)
    * - between rows 2 and 3
-     - 79
-     - 445 (75%)
-     - 208 (50%)
+     - 77
+     - 437 (74%)
+     - 212 (51%)
    * - above the south band
-     - 145
-     - 393 (66%)
-     - 54 (13%)
+     - 156
+     - 392 (66%)
+     - 57 (14%)

@@ -94,13 +94,15 @@ Before and after
      - 0
      - 7,754
      - 333
-   * - the same, south band 45.36 um (run 012)
+   * - the same, south band 45.36 um
      - +81
      - 0
      - 7,767
      - 182
 
 Edges over capacity count the global route's gcell edges above 0.75 of their
-tracks. Every one of them still had free tracks. The south band
+tracks. Every one of them still had free tracks. These runs gave the scan
+ports no outside delay in the functional mode, and run 012 gives them 30% of
+the period. The south band
 went back to 45.36 um once the FIFOs stood apart, since the narrower band
 routed better than the taller one had with the FIFOs mixed.

@@ -28,20 +28,20 @@ The spine is 60.08 um wide.
      - cells (um²)
      - use of the fence
    * - north band
-     - 1,587
-     - 19.5%
+     - 1,581
+     - 19.4%
    * - each FIFO in the south band
-     - 852 to 855
+     - 851 to 854
      - 47.8% to 48.0%
    * - each station
-     - 29 to 50
-     - 4.5% to 7.2%
+     - 32 to 50
+     - 4.8% to 7.2%
 
 Placement
 ---------
 
-Placement gave 44,030 standard cells besides the taps, 9,749 um², with 7,767
-repair buffers and 10.8% SLVT cells. The spine's chains hold 2,394 flops
+Placement gave 44,025 standard cells besides the taps, 9,694 um², with 7,763
+repair buffers and 11.1% SLVT cells. The spine's chains hold 2,394 flops
 each (chains 16 to 23) and 93 (chain 24, ``hclk``).
 
 .. list-table::
@@ -52,39 +52,42 @@ each (chains 16 to 23) and 93 (chain 24, ``hclk``).
      - value
      - goal
    * - setup WNS, core_clk
-     - +80.6 ps
+     - +58.3 ps
      - -47 ps or better
    * - setup TNS
      - 0
      -
    * - setup WNS, hclk
-     - +829.9 ps
+     - +831.6 ps
      -
    * - hold WNS, before any tree
-     - -68.2 ps
+     - -67.7 ps
      - not judged here
    * - global route, gcell edges over 0.75 of their tracks
-     - 182, all with free tracks
+     - 186, all with free tracks
      -
 
-The ten worst ``core_clk`` endpoints are counters and credit counters in the
-north band, whose paths run from the north ports, through the check of a
-beat's link field, to the counter's adder::
+The worst ``core_clk`` path runs from slice 5's output station down the spine
+to the south band, where ``out_valid`` goes through the FIFO's occupancy
+adder. The next are the aging timers and the credit and event counters of the
+north band, whose paths start at the north ports and end in an adder::
 
-  g_spine[4].u_north.credits[3]$_DFF_P_/D  873.74  793.13   80.61 (MET)
-  g_spine[5].u_north.credits[3]$_DFF_P_/D  872.33  791.07   81.26 (MET)
-  u_regs.g_counter[5].u_counter.count[31]$_DFF_P_/D  871.13  786.38   84.75 (MET)
-  u_regs.g_counter[26].u_counter.count[31]$_DFF_P_/D  872.65  786.75   85.90 (MET)
+  g_spine[5].u_south.u_fifo.stored[4]$_DFF_P_/D  882.36  824.02   58.34 (MET)
+  g_spine[6].u_north.elapsed[23]$_DFF_P_/D  871.95  807.11   64.84 (MET)
+  g_spine[0].u_north.credits[3]$_DFF_P_/D  872.41  798.64   73.77 (MET)
+  g_spine[4].u_north.credits[3]$_DFF_P_/D  872.11  794.89   77.23 (MET)
+  u_regs.g_counter[5].u_counter.count[31]$_DFF_P_/D  871.17  784.98   86.20 (MET)
 
-The long hops of the bus plan have more in hand: 137.7 ps from the north band
-to the input stations, 212.4 ps from the output stations into the FIFOs and
-206.8 ps on the credits back to the output stations. The hold misses are at
+The long hops of the bus plan have more in hand: 204.4 ps from the north band
+to the input stations, 239.0 ps from the output stations into the FIFO
+entries, 163.8 ps on the credits back to the output stations and 159.2 ps on
+the event pipes. The hold misses are at
 the slice inputs, where the placeholder asks for 150 ps of hold against an
 ideal clock. They belong to the clock tree stage.
 
 The horizontal cuts through the spine are given in the bus plan document
-(Placed result). The worst, above the first row's stations, carries 892 nets,
-470 on M5 (79% of its tracks at a 0.5 adjustment) and 263 on M7 (64%).
+(Placed result). The worst, above the first row's stations, carries 881 nets,
+463 on M5 (78% of its tracks at a 0.5 adjustment) and 272 on M7 (66%).
 
 The picture in ``doc/rtd_top_place.png`` comes from ``make top-picture`` on
 this placement. It shows the cell density over the outline.
