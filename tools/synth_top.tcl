@@ -12,13 +12,23 @@ foreach vt {L R SL} {
   }
   read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
 }
-read_liberty $::env(SLICE_LIB)
-
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $::env(SLICE_LEF)
+
+# Before the slice has its views, as in CI, it stays a black box with the ports of its RTL, and
+# the paths to and from it are only estimated. The layout stages need the views.
+set sources $::env(SYNTH_FILES)
+set boxes {}
+if {[file exists $::env(SLICE_LIB)] && [file exists $::env(SLICE_LEF)]} {
+  read_liberty $::env(SLICE_LIB)
+  read_lef $::env(SLICE_LEF)
+} else {
+  puts "synthesis: no slice views at $::env(SLICE_LIB), so rtd_slice stays a black box"
+  lappend sources {*}$::env(SYNTH_SLICE_RTL)
+  set boxes [list -blackbox rtd_slice]
+}
 
 # The two reset synchronizers need the clear flop DFFASRHQNx1, so unlike the slice the top keeps
 # it; every other flop is swapped for a scan flop after the floorplan.
@@ -29,7 +39,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top rtd_top {*}$::env(SYNTH_FILES)
+read_rtl -top rtd_top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]

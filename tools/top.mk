@@ -16,9 +16,10 @@ TOP_UNITS := rtd_top rtd_north_port rtd_link_mask rtd_in_station rtd_out_station
 TOP_RTL := $(ROOT)/rtl/rtd_pkg.sv $(ROOT)/rtl/rtd_map_pkg.sv $(foreach unit,$(TOP_UNITS),$(ROOT)/rtl/$(unit).sv)
 TOP_FLOW_FILES := $(wildcard $(ROOT)/flow/lib/*.tcl) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/bus_plan.csv
 
-# The slice's abstract and slow-corner view, as its flow writes them
-SLICE_LEF ?= $(ROOT)/build/rtd_slice/abstract/rtd_slice.lef
-SLICE_LIB ?= $(ROOT)/build/rtd_slice/abstract/rtd_slice_SS.lib
+# The slice's abstract and slow-corner view, as its flow writes them, and its RTL, which stands
+# for it in synthesis until they exist
+SLICE_LEF ?= $(ROOT)/build/rtd_slice/views/rtd_slice.lef
+SLICE_LIB ?= $(ROOT)/build/rtd_slice/views/rtd_slice_SS.lib
 export SLICE_LEF SLICE_LIB
 
 # A stage runs again only when the content of what it reads changes.
@@ -30,11 +31,11 @@ FORCE:
 
 # synthesis
 $(TOP)/synth.key: FORCE
-	$(call top_key,$(TOP_RTL) $(ROOT)/tools/synth_top.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF),$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+	$(call top_key,$(TOP_RTL) $(ROOT)/rtl/rtd_slice.sv $(ROOT)/tools/synth_top.tcl $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LEF)),$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
 
 $(TOP)/synth/rtd_top.v: $(TOP)/synth.key
 	mkdir -p $(@D)
-	cd $(ROOT) && SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	cd $(ROOT) && SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_SLICE_RTL=$(ROOT)/rtl/rtd_slice.sv SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	  gatesyn --run-record $(@D)/record.json tools/synth_top.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
