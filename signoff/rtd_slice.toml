@@ -24,3 +24,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# slice port budgets: each side of the station-to-slice hop takes 30% of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
