@@ -1,3 +1,10 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,top,place,-411,-23478,,,,,,"no band fences, placeholder slice, ideal clocks"
 012,top,place,58.3,0,-67.7,186,,9694,44025,"placeholder slice, ideal clocks, overflow in gcell edges over 0.75 of their tracks"
+001,slice,synth,14,0,,,,12070,21714,"LINKS 24 of the sweep 16 to 32; synthesis estimate; area with SRAMs"
+002,slice,global,,,,,,,,"every CI check seen failing on a spoiled input"
+003,slice,global,-190.6,-190.6,,,,12865,23985,"before repair; ideal clocks; cells without taps"
+003,slice,place,68.4,0,,,,12902,24154,"ideal clocks; 52.9% utilization"
+003,slice,cts,31.2,0,14.4,,,,,"SS only; SRAM clocks 38 to 46 ps ahead of their banks"
+003,slice,groute,-69.3,-399.6,25.0,5798,,,,"overflow in tracks at a 0.25 adjustment; 9.9% of the core over"
+003,slice,route,,,,,0,13024,,"detailed route clean after 449 s; not extracted"
