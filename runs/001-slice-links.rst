@@ -7,7 +7,7 @@ cells. The run is ``make slice-links``: synthesis at SS with LVT, RVT and SLVT
 cells, 941 ps from ``constraints/rtd_slice.func.sdc``, register names and
 polarity kept, medium effort, four threads. Each size builds from a scratch
 copy of ``rtd_pkg`` in ``build/rtd_slice/links/``, so the committed package
-keeps 24. The slice RTL was run as it stood before its first commit.
+keeps 24. The figures below are those of the committed slice RTL.
 
 Cells count every instance of the synthesized netlist, the SRAMs included,
 before the scan swap and layout.
@@ -23,47 +23,53 @@ before the scan swap and layout.
      - cell area (um²)
      - SLVT
    * - 16
-     - 15,424
-     - 2,903
+     - 14,577
+     - 2,910
      - 22
      - 4
-     - 2,063
-     - 0.6%
+     - 2,044
+     - 0.5%
    * - 20
-     - 19,418
-     - 3,549
+     - 19,445
+     - 3,559
      - 28
      - 5
-     - 2,558
-     - 0.5%
+     - 2,585
+     - 1.1%
    * - 24
-     - 23,156
-     - 4,065
+     - 21,714
+     - 4,079
      - 33
      - 6
-     - 2,997
-     - 0.7%
+     - 2,966
+     - 0.6%
    * - 28
-     - 27,382
-     - 4,709
+     - 27,237
+     - 4,727
      - 39
      - 7
-     - 3,505
-     - 0.5%
+     - 3,475
+     - 0.7%
    * - 32
-     - 29,279
-     - 5,226
+     - 31,980
+     - 5,248
      - 44
      - 8
-     - 3,881
-     - 0.9%
+     - 3,975
+     - 0.5%
 
 Every build met 941 ps by the synthesis estimate.
 
-24 comes nearest (1,844 under), ahead of 28 (2,382 over). The ranking is
-close and moved with the constraints: an earlier run with tighter slice
-outputs and looser inputs (170 ps in, 260 ps out) gave 22,573 cells at 24 and
-26,514 at 28, which would have made 28 the nearer. With the specification's
-budgets, which the committed constraints carry, 24 stands, and it also keeps
-the plan's six SRAMs in three facing pairs, where 28 needs seven. The placed
-slice at 24 holds about 25,000 standard cells without taps (run 003).
+By the synthesized count 28 is nearer 25,000 (2,237 over) than 24 (3,286
+under). The requirements count their sizes as placed, however (215,000
+standard cells for eight slices and the spine), and placement adds repair
+buffers. At 24 the placed slice holds 24,154 standard cells besides its 3,492
+taps (run 003), 11% more than synthesis gave, which puts 28 at about 30,300.
+By the placed count 24 is nearer (846 under, against about 5,300 over), and
+it also keeps the plan's six SRAMs in three facing pairs, where 28 needs seven.
+
+The synthesized count is not steady enough to decide alone. At 24 it moved
+between 21,714 and 23,156 cells over the last edits of the RTL before its
+first commit and one change of the port budgets (170 ps in and 260 ps out,
+then 282 ps both ways), and the order of 24 and 28 by synthesized count
+changed twice in that time.
