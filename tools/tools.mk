@@ -111,7 +111,7 @@ slice-picture: $(SLICE)/$(PICTURE_STAGE)/rtd_slice.def
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(SLICE) PICTURE_STAGE=$(PICTURE_STAGE) \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init $(SLICE_FLOW)/picture.tcl \
 	  > $(SLICE)/$(PICTURE_STAGE)/picture.log 2>&1 || { tail -5 $(SLICE)/$(PICTURE_STAGE)/picture.log; exit 1; }
-	convert $(SLICE)/$(PICTURE_STAGE)/rtd_slice.png -resize $(PICTURE_WIDTH)x $(SLICE)/$(PICTURE_STAGE)/rtd_slice_small.png
+	convert $(SLICE)/$(PICTURE_STAGE)/rtd_slice.png -resize $(PICTURE_WIDTH)x -colors 32 $(SLICE)/$(PICTURE_STAGE)/rtd_slice_small.png
 
 # Equivalence of the last CI netlist (scan flops in, chains stitched) with the RTL, with shift off.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with the
