@@ -47,7 +47,8 @@ for it, to see them fail. The spoiled inputs were made by scratch scripts in
 The equivalence check of ``make slice-eqcheck`` was run once on its netlist
 with one gate changed (``_24415_``, an AND2 made an OR2, in the address logic
 of bank 0). It ended ``NOT-EQUIVALENT (exit 1)`` and named
-``g_bank[0].u_bank.u_sram.u_macro.addr_in[5]``. The make rule passes that status on, so the target fails.
+``g_bank[0].u_bank.u_sram.u_macro.addr_in[5]``. The make rule passes that
+status on, so the target fails.
 
 The grid check (``check_power_grid`` on every supply net) was seen to fail
 while the flow was written, when it was run on cells that were not yet legal:
