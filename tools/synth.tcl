@@ -23,7 +23,7 @@ read_lef $platform/lef/fakeram7_64x256.lef
 
 # DFFHQx4 has no scan twin, the other flops and latches are not in the scan plan, and scan flops
 # are swapped in after the floorplan. The fractional drives are barred as in the platform.
-set_dont_use {*DFFHQx4* *DFFL* *DFFASRHQN* *DHL* *DLL* *SDF* *ICGx[2-8]* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*DFFHQx4* *DFFL* *DFFASRHQN* *DHL* *DLL* *SDF* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Registers keep their names so that the netlist pairs with the RTL, and keep their polarity for the proof.
 set_register_policy keep
