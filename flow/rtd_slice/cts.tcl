@@ -85,6 +85,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
+set sram_cells [get_cells -hierarchical -filter "ref_name == $sram"]
+report_checks -path_delay max -from [get_pins -of_objects $sram_cells -filter "direction == output"] -digits 1 > $reports/sram_read.txt
+report_checks -path_delay min_max -to [get_pins -of_objects $sram_cells -filter "direction == input"] -digits 1 > $reports/sram_write.txt
 foreach inst $sram_clocks {
   puts [format "cts: %s clocked %.1f ps ahead of its bank register" [$inst getName] [sram_lead $inst]]
 }
