@@ -93,10 +93,12 @@ multiplexer to its bank register::
         169.7 slack (MET)
 
 The timer sees the 218 ps access with the 10% derate, 239.8 ps. At the 330 ps
-design estimate for SS the slack is about 80 ps with ideal clocks, and the
-tree adds the SRAM clock's lead of about 40 ps. The worst path into an SRAM
-(the read address) had 186.1 ps with ideal clocks, from which the lead is
-taken.
+design estimate for SS the slack is about 80 ps with ideal clocks. After the
+tree and its repair the same path has 507.9 ps in the timer (about 418 ps at
+the estimate), since repair rebuilt the multiplexer and the SRAM clock leads.
+Into the SRAMs the worst setup slack after the tree is 104.9 ps (bank 1) and
+the worst hold slack 64.2 ps (bank 0), against the 20 ps that the SS setup
+estimate asks for.
 
 SRAM clock lead
 ---------------
