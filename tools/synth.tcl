@@ -22,10 +22,11 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 
 # DFFHQx4 has no scan twin, the other flops and latches are not in the scan plan, and scan flops
-# are swapped in after the floorplan. The fractional drives are barred as in the platform.
+# are swapped in after the floorplan. Clock gates come only from the wrapper's ICGx1, and the
+# fractional drives are barred as in the platform.
 set_dont_use {*DFFHQx4* *DFFL* *DFFASRHQN* *DHL* *DLL* *SDF* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Registers keep their names so that the netlist pairs with the RTL, and keep their polarity for the proof.
+# Registers keep their names, so that the netlist pairs with the RTL, and their polarity.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -33,7 +34,7 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# SLVT costs leakage, so we price it up to keep it to a quarter of the cells.
+# SLVT is held to a quarter of the cells by its leakage price, which is a setting of its own.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
