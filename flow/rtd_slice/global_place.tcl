@@ -14,8 +14,8 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 global_placement -density 0.6
 stitch_scan_chains scan_in scan_out 2 [expr {20 * $row_height}]
 
-# The SRAMs take three quarters of the core, and the logic is packed towards their pins and
-# the ports rather than spread over the free rows.
+# The SRAMs take three quarters of the placed area, and the logic is packed towards their
+# pins and the ports rather than spread over the free rows.
 global_placement -timing_driven -density 0.6
 
 estimate_parasitics -placement
