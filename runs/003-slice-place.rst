@@ -169,9 +169,9 @@ and M4) in the north gap beside bank 0's pins.
 Not run or not met
 ------------------
 
-* Setup after global routing misses by 69.3 ps in this run, and the figures
-  after the tree and routing moved by up to 40 ps between runs on the same
-  scripts. Nothing is extracted yet.
+* Setup after global routing misses by 69.3 ps in this run. On successive
+  versions of the RTL the same scripts gave from -69.3 to +31.4 ps there.
+  Nothing is extracted yet.
 * Hold is repaired and checked at SS only. The fast corner is not loaded yet.
 * The shift mode was read and checked for unconstrained endpoints but not
   repaired.
