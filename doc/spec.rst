@@ -50,8 +50,15 @@ in steps of four) whose slice comes nearest 25,000 cells, and it is never
 changed after that to move a count. Sizes in this document are for ``LINKS``
 = 24.
 
-**Pending, first synthesis:** the slice at ``LINKS`` = 24 synthesized to
-\_\_\_\_\_ cells, so ``LINKS`` is fixed at \_\_\_\_\_.
+``LINKS`` is fixed at 24. The first synthesis of the slice at every allowed
+value (run record 001) gave 21,714 cells at 24 and 27,237 at 28 on the
+committed RTL, and 23,156 and 27,382 one RTL revision earlier with the same
+settings. The synthesized count therefore did not separate the two values:
+their order changed twice with the port budgets and the last RTL edits. The
+25,000 cells of the requirements are counted as placed (215,000 = 8 x 25,000
++ 15,000), and the placed slice at 24 holds 24,154 standard cells without taps
+(run record 003), against about 30,300 expected at 28. We keep 24, which also
+keeps six SRAMs in three facing pairs.
 
 Slice pipeline
 --------------
@@ -657,8 +664,8 @@ decap left out) plus the macro area, over the core area.
      - macros at three quarters of the placed area, 9,336.6 / 3
      - 3,112 um² (0.124 um² a cell at 25,000)
    * - standard-cell area, measured
-     - first synthesis, then first placement
-     - pending
+     - first placement (run record 003), taps and buffers included
+     - 3,565 um²
    * - core area
      - (9,336.6 + 3,112) / 0.53
      - 23,488 um²
