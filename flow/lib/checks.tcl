@@ -209,12 +209,13 @@ proc chain_successors {net end} {
 }
 
 # Each chain runs from its scan input through scan flops to its scan output, and together the
-# chains hold every flop once.
+# chains hold every flop once, but for the reset synchronizers.
 proc check_scan_chains {scan_in scan_out chains} {
   set block [ord::get_db_block]
   set flops 0
   foreach inst [$block getInsts] {
-    if {[regexp {^S?DF} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^S?DF} $master] && ![string match DFFASRHQN* $master]} {
       incr flops
     }
   }
@@ -223,6 +224,8 @@ proc check_scan_chains {scan_in scan_out chains} {
     set end [$block findBTerm "${scan_out}\[$chain\]"]
     set net [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
     set length 0
+    set wire 0
+    set previous ""
     while {1} {
       set next [chain_successors $net $end]
       if {[llength $next] != 1} {
@@ -237,9 +240,16 @@ proc check_scan_chains {scan_in scan_out chains} {
       }
       dict set seen [$next getName] $chain
       incr length
+      if {$previous ne ""} {
+        lassign [$previous getLocation] x0 y0
+        lassign [$next getLocation] x1 y1
+        set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      set previous $next
       set net [[$next findITerm QN] getNet]
     }
-    puts "check: chain $chain holds $length flops"
+    puts [format "check: chain %d holds %d flops over %.0f um" $chain $length \
+      [expr {double($wire) / [$block getDbUnitsPerMicron]}]]
   }
   if {[dict size $seen] != $flops} {
     error "check: the chains hold [dict size $seen] of $flops flops"

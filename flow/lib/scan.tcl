@@ -1,7 +1,8 @@
 # Scan insertion by database edits, since the tools insert no scan
 
 # Every plain flop becomes the SDFH flop of the same drive and threshold, keeping its name and
-# nets. SI stays open until the chains are stitched after placement.
+# nets. SI stays open until the chains are stitched after placement. Flops with an asynchronous
+# clear (the reset synchronizers) have no scan twin in the kit and stay as they are.
 proc swap_scan_flops {scan_enable} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -31,8 +32,9 @@ proc swap_scan_flops {scan_enable} {
   }
 
   foreach inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-      error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
+      error "flop [$inst getName] ($master) has no scan twin"
     }
   }
   puts "scan: $swapped flops swapped to SDFH"
@@ -66,10 +68,11 @@ proc release_tied_net {net} {
   }
 }
 
-# Chains follow a serpentine through bands of rows, so each hop is short; the
+# Chains follow a serpentine through bands of rows (band in um), so each hop is short. The
 # ordered flops are cut into equal chains from north to south.
 proc stitch_scan_chains {scan_in scan_out chains band} {
   set block [ord::get_db_block]
+  set band [expr {round($band * [$block getDbUnitsPerMicron])}]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue

@@ -9,14 +9,12 @@ set_kit_wires
 set_kit_dont_use
 set_routing_layers -signal M2-M5 -clock M2-M5
 
-# A first placement without timing gives the flops their places, by which the chains are
-# stitched before any buffer joins the tied scan outputs.
-global_placement -density 0.6
-stitch_scan_chains scan_in scan_out 2 [expr {20 * $row_height}]
-
 # The SRAMs take three quarters of the placed area, and the logic is packed towards their
 # pins and the ports rather than spread over the free rows.
 global_placement -timing_driven -density 0.6
+
+# scan chains by the final places
+stitch_scan_chains scan_in scan_out 2 [expr {20 * $row_height}]
 
 estimate_parasitics -placement
 check_constrained
