@@ -1,20 +1,45 @@
 # ASAP7 views and stage files shared by every block
 
-proc read_kit_views {} {
+proc read_kit_lefs {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram7_64x256.lef
+}
 
+# Cell libraries of one corner (SS, TT or FF), by the platform's release of each group. The
+# SRAM has a typical view only, which serves every corner.
+proc kit_libraries {corner} {
+  set folder $::env(PLATFORM_DIR)/lib/NLDM
+  set files {}
   foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $folder/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release.lib.gz
     }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+    lappend files $folder/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+  lappend files $folder/fakeram7_64x256.lib
+  return $files
+}
+
+proc read_kit_views {{corner SS}} {
+  read_kit_lefs
+  foreach file [kit_libraries $corner] {
+    read_liberty $file
+  }
+}
+
+# Setup at SS and hold at SS and FF in one session, for the repairs after the clock tree.
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_kit_lefs
+  foreach corner {slow fast} kit_corner {SS FF} {
+    foreach file [kit_libraries $kit_corner] {
+      read_liberty -corner $corner $file
+    }
+  }
 }
 
 # Repairs keep to the synthesis cell set: no DFFHQx4, which has no scan twin, and none of the
