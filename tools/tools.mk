@@ -20,7 +20,7 @@ FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 refresh_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-ci slice-eqcheck slice-links slice-picture
+.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-views slice-ci slice-eqcheck slice-links slice-picture
 FORCE:
 
 # synthesis
@@ -79,6 +79,24 @@ $(SLICE)/route/rtd_slice.def: $(SLICE)/route.key
 	mkdir -p $(@D)
 	$(call run_layout,$(SLICE_FLOW)/route.tcl,$(@D)/route.log)
 	grep -h '^check:\|^route:\|GRT-9010\|DRT-0199' $(@D)/route.log | tail -6
+
+# Views for the top: the abstract and one timing model a corner, each written in a session of
+# its own from the functional constraints without their driving cells.
+VIEW_STAGE ?= cts
+VIEW_CORNERS := SS TT FF
+
+$(SLICE)/views/rtd_slice.views.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE)/views/rtd_slice_%.lib: $(SLICE)/$(VIEW_STAGE)/rtd_slice.def $(SLICE)/views/rtd_slice.views.sdc $(SLICE_FLOW)/views.tcl
+	cd $(ROOT) && $(LAYOUT_ENV) VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(SLICE)/views/rtd_slice.views.sdc \
+	  laypnr -exit $(SLICE_FLOW)/views.tcl > $(SLICE)/views/$*.log 2>&1 || { grep -h 'ERROR\|^Error' $(SLICE)/views/$*.log | tail -20; exit 1; }
+	grep -h '^views:' $(SLICE)/views/$*.log
+
+$(SLICE)/views/rtd_slice.lef: $(SLICE)/views/rtd_slice_SS.lib
+
+slice-views: $(foreach corner,$(VIEW_CORNERS),$(SLICE)/views/rtd_slice_$(corner).lib) $(SLICE)/views/rtd_slice.lef
 
 slice-floorplan: $(SLICE)/floorplan/rtd_slice.def
 slice-global: $(SLICE)/global/rtd_slice.def
