@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 
-read_kit_views
+read_kit_corners
 read_db $build/place/$design.odb
 read_sdc $::env(SDC_FUNC)
 set_kit_wires
@@ -73,6 +73,7 @@ foreach inst $sram_clocks {
 }
 estimate_parasitics -placement
 
+# Hold is repaired at SS and FF alike, with a margin for the extracted wires.
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
@@ -84,7 +85,8 @@ file mkdir $reports
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -scenes slow > $reports/hold.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -scenes fast > $reports/hold_fast.txt
 set sram_cells [get_cells -hierarchical -filter "ref_name == $sram"]
 report_checks -path_delay max -from [get_pins -of_objects $sram_cells -filter "direction == output"] -digits 1 > $reports/sram_read.txt
 report_checks -path_delay min_max -to [get_pins -of_objects $sram_cells -filter "direction == input"] -digits 1 > $reports/sram_write.txt

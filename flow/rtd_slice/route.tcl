@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 
-read_kit_views
+read_kit_corners
 read_db $build/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -30,7 +30,19 @@ puts "route: repaired setup worst slack [format %.1f [sta::time_sta_ui [sta::wor
 puts "route: repaired hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 save_stage $build/groute $design
 
+# A call that ends with violations left is followed by another, which goes on from its wires.
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+for {set call 2} {$call <= 3 && [route_violations $reports/drc.rpt]} {incr call} {
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+}
+puts "route: [route_violations $reports/drc.rpt] violations after detailed routing"
 check_placement -verbose
 check_supplies 1
 report_design_area
