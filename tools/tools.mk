@@ -20,7 +20,7 @@ FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 refresh_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-views slice-ci slice-eqcheck slice-links slice-picture
+.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-final slice-gds slice-views slice-ci slice-eqcheck slice-links slice-picture
 FORCE:
 
 # synthesis
@@ -38,7 +38,7 @@ $(SLICE)/synth/rtd_slice.v: $(SLICE)/synth.key
 slice-synth: $(SLICE)/synth/rtd_slice.v
 
 # layout stages
-LAYOUT_ENV = BLOCK_BUILD=$(SLICE) SDC_FUNC=$(SLICE_SDC) NETLIST=$(SLICE)/synth/rtd_slice.v
+LAYOUT_ENV = BLOCK_BUILD=$(SLICE) SDC_FUNC=$(SLICE_SDC) NETLIST=$(SLICE)/synth/rtd_slice.v FINAL_FROM=$(FINAL_FROM)
 run_layout = cd $(ROOT) && $(LAYOUT_ENV) laypnr -exit $(1) > $(2) 2>&1 || { grep -h 'ERROR\|^Error\|^check:' $(2) | tail -20; exit 1; }
 
 $(SLICE)/floorplan.key: $(SLICE)/synth/rtd_slice.v FORCE
@@ -80,9 +80,33 @@ $(SLICE)/route/rtd_slice.def: $(SLICE)/route.key
 	$(call run_layout,$(SLICE_FLOW)/route.tcl,$(@D)/route.log)
 	grep -h '^check:\|^route:\|GRT-9010\|DRT-0199' $(@D)/route.log | tail -6
 
+# The final database is filled from the routed one, or from the ECO once that is newer.
+FINAL_FROM ?= $(if $(shell test $(SLICE)/eco/rtd_slice.def -nt $(SLICE)/route/rtd_slice.def && echo newer),eco,route)
+
+$(SLICE)/final.key: $(SLICE)/$(FINAL_FROM)/rtd_slice.def FORCE
+	$(call refresh_key,$< $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/final.tcl $(SLICE_SDC),$(FINAL_FROM))
+
+$(SLICE)/final/rtd_slice.def: $(SLICE)/final.key
+	mkdir -p $(@D)
+	$(call run_layout,$(SLICE_FLOW)/final.tcl,$(@D)/final.log)
+	grep -h '^check:\|^final:' $(@D)/final.log
+
+# GDS: the final DEF with the kit's cell layouts, streamed by KLayout. The SRAM has no layout in
+# the platform and stays an empty cell.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/final/rtd_slice.gds: $(SLICE)/final/rtd_slice.def $(ROOT)/flow/lib/stream_gds.py
+	$(PYTHON_EXE) $(ROOT)/flow/lib/stream_gds.py --def $< --top rtd_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box 'fakeram7_*' --out $@.new > $(@D)/stream.log 2>&1 \
+	  || { tail -5 $(@D)/stream.log; exit 1; }
+	mv $@.new $@
+	grep -h '^stream:' $(@D)/stream.log
+
 # Views for the top: the abstract and one timing model a corner, each written in a session of
 # its own from the functional constraints without their driving cells.
-VIEW_STAGE ?= cts
+VIEW_STAGE ?= final
 VIEW_CORNERS := SS TT FF
 
 $(SLICE)/views/rtd_slice.views.sdc: $(SLICE_SDC)
@@ -103,6 +127,8 @@ slice-global: $(SLICE)/global/rtd_slice.def
 slice-place: $(SLICE)/place/rtd_slice.def
 slice-cts: $(SLICE)/cts/rtd_slice.def
 slice-route: $(SLICE)/route/rtd_slice.def
+slice-final: $(SLICE)/final/rtd_slice.def
+slice-gds: $(SLICE)/final/rtd_slice.gds
 slice-ci: slice-global slice-eqcheck
 
 # The first synthesis at every allowed LINKS, from scratch copies of the package.
