@@ -30,4 +30,4 @@ test-early: slice-global top-synth
 
 # model check, outside CI
 model:
-	$(MAKE) -C formal
+	$(MAKE) -C formal model

@@ -155,9 +155,11 @@ of acceptance.
 Record bus and latency
 ----------------------
 
-While ``rec_ready[k]`` is high, the second beat of every record is accepted
-exactly 11 edges after its cell beat was accepted, for every slice and every
-traffic pattern, and the first beat one edge before. Records therefore leave
+While ``rec_ready[k]`` is high, and has been high since the slice's record
+FIFO was last empty, the second beat of every record is accepted exactly 11
+edges after its cell beat was accepted, for every slice and every traffic
+pattern, and the first beat one edge before. A cycle with ``rec_ready`` low
+delays the records behind it until the backlog has drained. Records therefore leave
 in the order in which their beats entered, across all slices. With
 ``rec_ready`` low the records wait in the slice's record FIFO, which holds 12
 records (24 beats). The credit scheme never lets it overflow, and
@@ -211,7 +213,11 @@ eight edges after the marker. The marker's slot is at least two edges after the
 last accepted beat, so a hole under full load costs no update slot.
 
 A slice keeps four record credits back for its clears and never grants them to
-the north band, and asks for a hole only while all four are free. A clear
+the north band: it grants one credit a cycle while more than four record slots
+are free before the grant, so eight credits circulate. It asks for a hole only
+while all four reserved slots are free, and a hole stays outstanding from the
+request until the commit decision, one edge after the marker reaches the
+slice, so a committed hole never raises a second request. A clear
 sequence can therefore always finish with ``rec_ready`` low, and never waits
 for credits held by the north band.
 
