@@ -8,3 +8,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 003,slice,cts,31.2,0,14.4,,,,,"SS only; SRAM clocks 38 to 46 ps ahead of their banks"
 003,slice,groute,-69.3,-399.6,25.0,5798,,,,"overflow in tracks at a 0.25 adjustment; 9.9% of the core over"
 003,slice,route,,,,,0,13024,,"detailed route clean after 449 s; not extracted"
+004,slice,place,76.8,0,,,,12818,26687,"scan chains by 5.4 um bands after timing-driven placement; ideal clocks"
+004,slice,cts,35.6,0,10.1,,,,,"hold at SS and FF; SRAM clocks 25.0 to 56.1 ps ahead of their banks"
+004,slice,groute,43.4,0,10.6,6,,,,"overflow before repair; 1.3% of the core over"
+004,slice,route,,,,,0,,,"two detailed route calls, 27 s"
+004,slice,final,81.7,0,2.8,,0,12950,,"flow's own extraction; hold at FF"
