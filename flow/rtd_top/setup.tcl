@@ -16,6 +16,32 @@ proc read_top_views {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4*}
 }
 
+# From the clock tree on, hold is repaired at SS and FF together, so the kit and the slice are read
+# at both corners. The SRAM's typical view serves both, as it does inside the slice. The kit has a
+# second FF view of the RVT simple cells, and we keep to the set that the other groups come from.
+proc read_top_corners {} {
+  set platform $::env(PLATFORM_DIR)
+  define_corners slow fast
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_lef $::env(SLICE_LEF)
+
+  foreach corner {slow fast} code {SS FF} slice_lib [list $::env(SLICE_LIB) $::env(SLICE_LIB_FAST)] {
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_2\[12\]*.lib.gz]
+      }
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_*.lib]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+    read_liberty -corner $corner $slice_lib
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4*}
+}
+
 # M8 and M9 carry the grid only, and the platform leaves them without resistance.
 proc set_top_wires {} {
   set_kit_wires
