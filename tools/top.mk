@@ -14,19 +14,22 @@ TOP_UNITS := rtd_top rtd_north_port rtd_link_mask rtd_in_station rtd_out_station
 	rtd_record_fifo rtd_regs rtd_ahb_slave rtd_counter rtd_hold_register rtd_pipe rtd_sync \
 	rtd_reset_sync rtd_clock_gate
 TOP_RTL := $(ROOT)/rtl/rtd_pkg.sv $(ROOT)/rtl/rtd_map_pkg.sv $(foreach unit,$(TOP_UNITS),$(ROOT)/rtl/$(unit).sv)
-TOP_FLOW_FILES := $(wildcard $(ROOT)/flow/lib/*.tcl) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/bus_plan.csv
+TOP_COMMON := $(wildcard $(ROOT)/flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/netlist.tcl
+TOP_FLOORPLAN_FILES := $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,floorplan.tcl pdn.tcl pins.tcl stations.tcl bands.tcl)
+TOP_PLACE_FILES := $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,place.tcl scan.tcl bus_plan.tcl bus_plan.csv)
 
 # The slice's abstract and slow-corner view, as its flow writes them, and its RTL, which stands
 # for it in synthesis until they exist
 SLICE_LEF ?= $(ROOT)/build/rtd_slice/views/rtd_slice.lef
 SLICE_LIB ?= $(ROOT)/build/rtd_slice/views/rtd_slice_SS.lib
-export SLICE_LEF SLICE_LIB
+SLICE_LIB_FAST ?= $(ROOT)/build/rtd_slice/views/rtd_slice_FF.lib
+export SLICE_LEF SLICE_LIB SLICE_LIB_FAST
 
 # A stage runs again only when the content of what it reads changes.
 top_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture
+.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture top-cts
 FORCE:
 
 # synthesis
@@ -48,7 +51,7 @@ TOP_ENV = BLOCK_BUILD=$(TOP) SDC_FUNC=$(TOP_SDC) NETLIST=$(TOP)/synth/rtd_top.v
 run_top = cd $(ROOT) && $(TOP_ENV) laypnr -exit $(1) > $(2) 2>&1 || { grep -h 'ERROR\|^Error\|^check:' $(2) | tail -20; exit 1; }
 
 $(TOP)/floorplan.key: $(TOP)/synth/rtd_top.v FORCE
-	$(call top_key,$< $(TOP_FLOW_FILES) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),)
+	$(call top_key,$< $(TOP_FLOORPLAN_FILES) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),)
 
 $(TOP)/floorplan/rtd_top.def: $(TOP)/floorplan.key
 	mkdir -p $(@D)
@@ -56,7 +59,7 @@ $(TOP)/floorplan/rtd_top.def: $(TOP)/floorplan.key
 	grep -h '^floorplan: die\|^Design area' $(@D)/floorplan.log
 
 $(TOP)/place.key: $(TOP)/floorplan/rtd_top.def FORCE
-	$(call top_key,$< $(TOP_FLOW_FILES) $(TOP_SDC),)
+	$(call top_key,$< $(TOP_PLACE_FILES) $(TOP_SDC),)
 
 $(TOP)/place/rtd_top.def: $(TOP)/place.key
 	mkdir -p $(@D)
@@ -68,9 +71,18 @@ $(TOP)/congestion/cut.txt: $(TOP)/place/rtd_top.def
 	$(call run_top,$(TOP_FLOW)/congestion.tcl,$(@D)/congestion.log)
 	cat $@
 
+$(TOP)/cts.key: $(TOP)/place/rtd_top.def FORCE
+	$(call top_key,$< $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_SDC) $(SLICE_LIB_FAST),)
+
+$(TOP)/cts/rtd_top.def: $(TOP)/cts.key
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
+	grep -h '^check:\|^cts:\|^worst slack\|^tns' $(@D)/cts.log
+
 top-floorplan: $(TOP)/floorplan/rtd_top.def
 top-place: $(TOP)/place/rtd_top.def
 top-congestion: $(TOP)/congestion/cut.txt
+top-cts: $(TOP)/cts/rtd_top.def
 
 # Pictures come from OpenROAD itself, since the layout tool draws none. The documents keep a copy.
 top-picture: $(TOP)/place/rtd_top.def
