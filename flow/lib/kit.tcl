@@ -58,3 +58,11 @@ proc save_stage {folder name} {
   write_def $folder/$name.def
   write_verilog $folder/$name.v
 }
+
+# Violations in a detailed router's report
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}

@@ -9,6 +9,31 @@ set_kit_wires
 set_kit_dont_use
 set_routing_layers -signal M2-M5 -clock M2-M5
 
+# An input that meets logic rather than a port register gets a buffer at its pin, because
+# sign-off wants a buffer between every switching port and its logic. The clock is left to the
+# tree and scan_en, which is constant in each mode, to repair.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $name in {core_clk scan_en}} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(S?DFF|SDFH|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lassign [[$term getBBox] ll] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_buffer -net_name port_buffer
+    puts "placed: $name buffered at its pin"
+  }
+}
+
 # repair and legal placement
 estimate_parasitics -placement
 repair_design

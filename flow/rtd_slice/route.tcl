@@ -31,13 +31,6 @@ puts "route: repaired hold worst slack [format %.1f [sta::time_sta_ui [sta::wors
 save_stage $build/groute $design
 
 # A call that ends with violations left is followed by another, which goes on from its wires.
-proc route_violations {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 for {set call 2} {$call <= 3 && [route_violations $reports/drc.rpt]} {incr call} {
   detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
