@@ -20,7 +20,7 @@ FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 refresh_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-final slice-gds slice-views slice-ci slice-eqcheck slice-links slice-picture
+.PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-final slice-eco slice-gds slice-views slice-ci slice-eqcheck slice-links slice-picture
 FORCE:
 
 # synthesis
@@ -38,7 +38,8 @@ $(SLICE)/synth/rtd_slice.v: $(SLICE)/synth.key
 slice-synth: $(SLICE)/synth/rtd_slice.v
 
 # layout stages
-LAYOUT_ENV = BLOCK_BUILD=$(SLICE) SDC_FUNC=$(SLICE_SDC) NETLIST=$(SLICE)/synth/rtd_slice.v FINAL_FROM=$(FINAL_FROM)
+LAYOUT_ENV = BLOCK_BUILD=$(SLICE) SDC_FUNC=$(SLICE_SDC) NETLIST=$(SLICE)/synth/rtd_slice.v FINAL_FROM=$(FINAL_FROM) \
+	ECO_SPEF_SLOW=$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF)/FF.spef
 run_layout = cd $(ROOT) && $(LAYOUT_ENV) laypnr -exit $(1) > $(2) 2>&1 || { grep -h 'ERROR\|^Error\|^check:' $(2) | tail -20; exit 1; }
 
 $(SLICE)/floorplan.key: $(SLICE)/synth/rtd_slice.v FORCE
@@ -90,6 +91,20 @@ $(SLICE)/final/rtd_slice.def: $(SLICE)/final.key
 	mkdir -p $(@D)
 	$(call run_layout,$(SLICE_FLOW)/final.tcl,$(@D)/final.log)
 	grep -h '^check:\|^final:' $(@D)/final.log
+
+# ECO on the final database with sign-off's parasitics, which must come from a sign-off run on
+# that same database. The final views are then written again from the ECO.
+ECO_SPEF ?= $(ROOT)/build/signoff/rtd_slice/parasitics
+
+$(SLICE)/eco/rtd_slice.def: $(SLICE)/route/rtd_slice.def $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(SLICE_FLOW)/eco.tcl
+	test $(ECO_SPEF)/SS.spef -nt $(SLICE)/final/rtd_slice.def -a $(ECO_SPEF)/SS.spef -nt $(SLICE)/route/rtd_slice.def \
+	  || { echo "eco: sign-off's parasitics are older than the final database: make slice-gds FINAL_FROM=route, sign off, then make slice-eco"; exit 1; }
+	mkdir -p $(@D)
+	$(call run_layout,$(SLICE_FLOW)/eco.tcl,$(@D)/eco.log)
+	grep -h '^check:\|^eco:' $(@D)/eco.log
+
+slice-eco: $(SLICE)/eco/rtd_slice.def
+	$(MAKE) FINAL_FROM=eco slice-gds slice-views
 
 # GDS: the final DEF with the kit's cell layouts, streamed by KLayout. The SRAM has no layout in
 # the platform and stays an empty cell.
