@@ -93,10 +93,11 @@ $(SLICE)/final/rtd_slice.def: $(SLICE)/final.key
 	grep -h '^check:\|^final:' $(@D)/final.log
 
 # ECO on the final database with sign-off's parasitics, which must come from a sign-off run on
-# that same database. The final views are then written again from the ECO.
+# that same database. The final views are then written again from the ECO. Each sign-off run
+# empties its folder, so the parasitics are a prerequisite only while they exist.
 ECO_SPEF ?= $(ROOT)/build/signoff/rtd_slice/parasitics
 
-$(SLICE)/eco/rtd_slice.def: $(SLICE)/route/rtd_slice.def $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(SLICE_FLOW)/eco.tcl
+$(SLICE)/eco/rtd_slice.def: $(SLICE)/route/rtd_slice.def $(wildcard $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef) $(SLICE_FLOW)/eco.tcl
 	test $(ECO_SPEF)/SS.spef -nt $(SLICE)/final/rtd_slice.def -a $(ECO_SPEF)/SS.spef -nt $(SLICE)/route/rtd_slice.def \
 	  || { echo "eco: sign-off's parasitics are older than the final database: make slice-gds FINAL_FROM=route, sign off, then make slice-eco"; exit 1; }
 	mkdir -p $(@D)
