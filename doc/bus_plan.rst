@@ -7,13 +7,15 @@ slice's stations. Each bus has one station register at its slice's row, so the
 long hop is a single cycle from the north band to an input station, or from an
 output station to the south band. No bus passes through a slice, so there are
 no feedthroughs. The flow reads the plan from ``flow/rtd_top/bus_plan.csv``,
-one row for each bus of each slice, and applies it to the placed top.
+one row for each bus of each slice, applies it to the placed top and checks
+the routed top against it.
 
 Buses
 -----
 
 A slice has three buses. The layer pair and the repeater spacing depend on
-the slice's row r, counted from the north (slices r and r+4 share row r).
+the bus and, for the records, on the slice's row r, counted from the north
+(slices r and r+4 share row r).
 
 .. list-table::
    :header-rows: 1
@@ -27,68 +29,95 @@ the slice's row r, counted from the north (slices r and r+4 share row r).
    * - cells
      - ``in_valid``, ``in_data`` (77 bits, down)
      - north port register, input station
-     - rows 0, 1: M4-M5; rows 2, 3: M6-M7
-     - 100 um on M4-M5, 150 um on M6-M7
+     - M4-M5
+     - 100 um
    * - control
      - ``link_usable``, ``threshold``, ``aging_tick``, ``core_rst_n`` (31 bits,
        down), ``in_credit``, ``in_pause`` (2 bits, up)
      - north band register, input station
-     - rows 0 to 2: M4-M5; row 3: M6-M7
-     - as above
+     - M6-M7
+     - 150 um
    * - records
      - ``out_valid``, ``out_data`` (77 bits, down), ``out_credit`` (1 bit, up)
      - output station, south band FIFO
-     - rows 0 to 2: M4-M5; row 3: M6-M7
-     - as above
+     - rows 0, 1: M6-M7; rows 2, 3: M4-M5
+     - 150 um on M6-M7, 100 um on M4-M5
 
 The counter events (two bits a slice, from the south band to the register
-block) and the scan chains are not in the plan. They take any layer, and the
-cut counts below include the events.
+block), the scan chains and the clock trunk are not in the plan. They take any
+layer, and the cut counts below include them.
 
 The flow finds each bus from the slice pins. From every pin it follows the
 netlist through repeaters to the station register, and from there to the
-register at the far end. Every net on that way gets the bus's layer pair, as a
-routing preference that new buffers inherit. The flow then inserts repeaters
-in two passes, the wider spacing first, holding the buses that are done, and
-uses no buffer weaker than BUFx4 for them.
+register or logic at the far end. Every net on that way gets the bus's layer
+pair, as a routing preference that new buffers inherit. The flow then inserts
+repeaters in two passes, the wider spacing first, holding the buses that are
+done, and uses no buffer weaker than BUFx4 for them.
+
+Lanes
+-----
+
+Left to themselves, the repeaters of a hop stand on the straight line between
+its two registers, and both ends of every hop are at a station beside the
+spine's edge. The first routed top of run 013 had every bus of a column in a
+band of tracks about 15 um wide along each edge, with the middle of the spine
+empty, and the router stopped with 186,825 violations on M5 and V4 there.
+
+Each slice's buses therefore run in a lane of their own. The spine less
+2.16 um at each slice edge is cut into eight lanes of 6.97 um, the west
+column's slices in the west half and the east column's in the east half, in
+the order of their pins on the north edge (slices 0, 1, 2, 3, 7, 6, 5, 4 from
+west to east). A slice's input buses end at its row and its record bus starts
+there, so the two never share a height and share the lane. Every bit of a lane
+has its own column, 0.54 um wide, and its repeaters stand in that column, so
+the wires spread over the lane's tracks. The bits of a bus also stand a row
+apart for every twelve of them, which keeps the legal placement inside the
+lane. The repair steps after placement move no cells, since they would draw
+the repeaters back onto the straight line.
+
+A lane of 6.97 um holds about 137 free M5 tracks and 96 free M7 tracks after
+the straps. Above its slice's row it carries the cells bus on M5 (77 bits, 56%)
+and the control bus on M7 (33 bits, 34%). Below the row it carries the record
+bus, on M7 for the rows far from the south band (78 bits, 81% of the lane's M7,
+with the lanes of rows 2 and 3 free on M7 beside it) and on M5 for rows 2 and 3
+(57%).
 
 Worst cut
 ---------
 
 The worst horizontal cut is just above the first row's stations, where all
 eight cells and control buses still run together, 8 x 110 = 880 bits, with
-16 event bits going north. Below the first row the output buses join and the
+16 event bits going north. Below the first row the record buses join and the
 input buses leave, and the cut shrinks.
 
-The spine is 60.08 um wide. M5 and M7 give 1,251 and 938 tracks across it,
-and the power straps take 65 and 111 of them, which leaves 1,186 and 827. At a
-0.5 adjustment that is 593 bits on M5 and 413 on M7. The plan splits the
-buses so that neither layer is over 91% of that at any cut. M6-M7 carries the
-far rows' cells buses, which have the longest way, and the buses of the last
-row, where M4-M5 is fullest.
+The spine is 60.05 um wide. M5 and M7 give 1,251 and 938 tracks across it,
+and the power straps take 66 and 110 of them, which leaves 1,185 and 828. The
+table gives the planned bits at each cut, without the 16 event bits. The split
+between the layers is uneven at the worst cut because each lane carries both
+input buses of its own slice, and there the lane's M5 is the tighter at 56%.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - cut
-     - M6-M7 bits (of 413)
-     - M4-M5 bits (of 593)
+     - M4-M5 bits (of 1,185)
+     - M6-M7 bits (of 828)
    * - above row 0
-     - 374 (91%)
-     - 522 (88%)
+     - 616 (52%)
+     - 264 (32%)
    * - between rows 0 and 1
-     - 374 (91%)
-     - 458 (77%)
+     - 462 (39%)
+     - 354 (43%)
    * - between rows 1 and 2
-     - 374 (91%)
-     - 394 (66%)
+     - 308 (26%)
+     - 444 (54%)
    * - between rows 2 and 3
-     - 220 (53%)
-     - 484 (82%)
+     - 310 (26%)
+     - 378 (46%)
    * - above the south band
-     - 156 (38%)
-     - 484 (82%)
+     - 312 (26%)
+     - 312 (38%)
 
 Repeater spacing
 ----------------
@@ -103,42 +132,34 @@ about three quarters of it, which costs about 3% of the delay and keeps the
 slew at each repeater input low. A hop of 700 um then takes about 0.75 ps a
 micron on M5 and 0.6 on M7, 420 to 530 ps of a 941 ps cycle.
 
-Placed result
--------------
+Routed check
+------------
 
-The placed top of run 012 (placement on a placeholder slice abstract) routes
-globally with every horizontal cut of the spine inside its tracks. The router
-keeps to the layer preferences where it can and moves the rest, so about 100
-of the planned M6-M7 bits at the first cut run on M5 and M3. The cut above the
-south band passes through the lower end of the last row's output stations, so
-part of that row's record bus ends below it. Whether the routed design keeps
-to the plan is checked after detailed routing, which has not been run yet.
+``make top-bus-check`` reads the final database and holds every row of the
+plan to three rules.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 20 80
 
-   * - cut (run 012)
-     - M3 nets
-     - M5 nets (use at 0.5)
-     - M7 nets (use at 0.5)
-   * - above row 0
-     - 146
-     - 463 (78%)
-     - 272 (66%)
-   * - between rows 0 and 1
-     - 196
-     - 444 (75%)
-     - 301 (73%)
-   * - between rows 1 and 2
-     - 133
-     - 409 (69%)
-     - 292 (71%)
-   * - between rows 2 and 3
-     - 77
-     - 437 (74%)
-     - 212 (51%)
-   * - above the south band
-     - 156
-     - 392 (66%)
-     - 57 (14%)
+   * - rule
+     - what is checked
+   * - stations
+     - Every slice pin of the bus meets, through buffers and inverters only,
+       one register of that slice's own station (the input station for cells
+       and control, the output station for records). The station stands within
+       the slice's height, and the other side of its hop reaches, again
+       through buffers and inverters only, cells in the band that the plan
+       names and nowhere else.
+   * - layer pair
+     - At least 90% of the routed wire of the bus's long hops lies on its two
+       layers. The rest is the way into pins and the vias between the pair's
+       tracks.
+   * - repeater spacing
+     - No net of the long hops is longer, as routed, than 1.1 times the
+       planned spacing. The margin is for the router's detours.
+
+A row that breaks a rule fails, and so does a row that names a pin or layer
+that does not exist, a slice that is not there or a net without wires. The
+check was seen to fail on ``tests/cases/bus_plan_spoiled.csv``, in which one
+row names the wrong pins, one the wrong layer pair and one a spacing of 20 um.

@@ -76,7 +76,7 @@ proc repeat_bus_plan {by_spacing} {
     if {[llength $held]} {
       set_dont_touch [get_nets $held]
     }
-    repair_design -max_wire_length $spacing
+    repair_design -max_wire_length [expr {$::spacing_aim * $spacing}]
     foreach row [dict get $by_spacing $spacing] {
       set slice [lindex $slices [dict get $row slice]]
       lappend held {*}[net_names [bus_nets $slice [dict get $row slice_pins]]]
@@ -86,4 +86,85 @@ proc repeat_bus_plan {by_spacing} {
     unset_dont_touch [get_nets $held]
   }
   unset_dont_use $weak
+}
+
+# Repeaters of a bus's long hop, in the order of the slice pins
+proc hop_repeaters {slice pins} {
+  set chains {}
+  foreach iterm [slice_pins $slice $pins] {
+    set cells {}
+    if {[$iterm isInputSignal]} {
+      foreach station [registers_of [lindex [trace_back $iterm] 1]] {
+        lappend cells {*}[lindex [trace_back [$station findITerm D]] 1]
+      }
+    } else {
+      foreach station [registers_of [lindex [trace_forward $iterm $::slice_master] 1]] {
+        lappend cells {*}[lindex [trace_forward [signal_pin $station output]] 1]
+      }
+    }
+    set repeaters {}
+    foreach cell $cells {
+      if {[is_repeater $cell]} {
+        lappend repeaters $cell
+      }
+    }
+    lappend chains $repeaters
+  }
+  return $chains
+}
+
+# Each slice's buses run in a lane of their own across the spine, the west column's in the west
+# half and the east column's in the east half, in the order of their pins on the north edge. A
+# slice's input buses end at its row and its record bus starts there, so the two share the lane.
+# Each bit keeps its own column of the lane, so the wires spread over the lane's tracks rather
+# than follow the stations along the spine's edges. The bits of a bus also stand a row apart for
+# every lane's width of them, or the legal placement finds no room in the lane and moves them
+# out to the stations' rows. A repeater that repair put into a band's or a station's fence
+# leaves it, or the legal placement would take it back there.
+proc lay_bus_lanes {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set slices [slice_instances]
+  set west [expr {double([[[lindex $slices 0] getBBox] xMax]) / $dbu + $::lane_margin}]
+  set east [expr {double([[[lindex $slices $::slice_rows] getBBox] xMin]) / $dbu - $::lane_margin}]
+  set lanes [expr {2 * $::slice_rows}]
+  set lane_width [expr {($east - $west) / $lanes}]
+  set columns [expr {int($lane_width / $::lane_column)}]
+  set lane_order {0 1 2 3 7 6 5 4}
+
+  # Repeaters in the bands stay where repair put them, on the way to the lane.
+  set die_height [[$block getDieArea] yMax]
+  set low [expr {round($::south_band_height * $dbu)}]
+  set high [expr {$die_height - round($::north_band_height * $dbu)}]
+
+  set buses {}
+  foreach row [read_bus_plan $file] {
+    dict lappend buses [dict get $row slice] [dict get $row slice_pins]
+  }
+  set moved 0
+  set lane 0
+  foreach slice_index $lane_order {
+    set slice [lindex $slices $slice_index]
+    set left [expr {$west + $lane * $lane_width}]
+    set bit 0
+    foreach pins [dict get $buses $slice_index] {
+      foreach chain [hop_repeaters $slice $pins] {
+        set x [expr {$left + ($bit % $columns + 0.5) * $lane_width / $columns}]
+        set rise [expr {round($bit / $columns * $::row_height * $dbu)}]
+        foreach repeater $chain {
+          set y [lindex [$repeater getLocation] 1]
+          if {$y < $low || $y > $high} continue
+          set group [$repeater getGroup]
+          if {$group ne "NULL"} {
+            $group removeInst $repeater
+          }
+          $repeater setLocation [expr {round($x * $dbu)}] [expr {$y + $rise}]
+          incr moved
+        }
+        incr bit
+      }
+    }
+    incr lane
+  }
+  puts "bus plan: $moved repeaters laid in $lanes lanes of [format %.2f $lane_width] um"
 }

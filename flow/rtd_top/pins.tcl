@@ -9,9 +9,6 @@ proc bit_names {port first count} {
   return $names
 }
 
-# track offset and pitch of each pin layer
-set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
-
 proc on_track {layer value} {
   lassign [dict get $::pin_tracks $layer] offset pitch
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}
@@ -24,7 +21,7 @@ proc place_row_pins {names y x_first x_last} {
   foreach name $names {
     set layer [expr {$index % 2 ? "M7" : "M5"}]
     set x [on_track $layer [expr {$x_first + $index * $step}]]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.032 0.2} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [pin_width $layer] 0.2] -force_to_die_boundary
     incr index
   }
 }
@@ -34,7 +31,7 @@ proc place_column_pins {names y_first {layer M4}} {
   lassign [dict get $::pin_tracks $layer] offset pitch
   set y [on_track $layer $y_first]
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.2 0.032} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.2 [pin_width $layer]] -force_to_die_boundary
     set y [expr {$y - 2 * $pitch}]
   }
 }
@@ -90,8 +87,8 @@ place_column_pins $spine_names [expr {$south_band_height - 1.0}]
 # The clock and scan_en enter at mid-height, in the channel between the second and third
 # slice rows, and the clock's trunk runs along that channel to the spine.
 set middle_y [expr {$south_band_height + 2 * $slice_height + 1.5 * $channel_height}]
-place_pin -pin_name core_clk -layer M4 -location [list 0 [on_track M4 $middle_y]] -pin_size {0.2 0.032} -force_to_die_boundary
-place_pin -pin_name scan_en -layer M6 -location [list 0 [on_track M6 [expr {$middle_y + 0.5}]]] -pin_size {0.2 0.032} -force_to_die_boundary
+place_pin -pin_name core_clk -layer M4 -location [list 0 [on_track M4 $middle_y]] -pin_size [list 0.2 [pin_width M4]] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M6 -location [list 0 [on_track M6 [expr {$middle_y + 0.5}]]] -pin_size [list 0.2 [pin_width M6]] -force_to_die_boundary
 
 # every port placed
 foreach term [[ord::get_db_block] getBTerms] {

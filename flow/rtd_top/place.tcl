@@ -36,13 +36,21 @@ set fence_reach 10.0
 remove_buffers
 estimate_parasitics -placement
 repeat_bus_plan $bus_spacing
+lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
+
+# The way from a band's register into its lane is longer than the straight line that the
+# repeaters were spaced on, so the buses are repeated once more and the new repeaters laid too.
+repeat_bus_plan $bus_spacing
+lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
 adopt_repeaters $fence_reach
 detailed_placement
 
 # Setup repair on the placed wires. The spine has room, so a point of period is worth ten of area.
+# Repairs move no cells from here on, since they would draw the bus repeaters out of their lanes
+# and back onto the straight line between the stations and the bands.
 estimate_parasitics -placement
 set_opt_config -area_per_period 10
-repair_timing -setup
+repair_timing -setup -skip_cell_moves
 adopt_repeaters $fence_reach
 detailed_placement
 estimate_parasitics -placement

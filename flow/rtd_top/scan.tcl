@@ -122,10 +122,10 @@ proc place_chain_pins {ends} {
     foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] inst [list $head $tail] {
       set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
       if {$y > $::die_height / 2} {
-        place_pin -pin_name $port -layer M4 -location [list 0 $north_y] -pin_size {0.2 0.032} -force_to_die_boundary
+        place_pin -pin_name $port -layer M4 -location [list 0 $north_y] -pin_size [list 0.2 [pin_width M4]] -force_to_die_boundary
         set north_y [expr {$north_y + 0.096}]
       } else {
-        place_pin -pin_name $port -layer M4 -location [list 0 $south_y] -pin_size {0.2 0.032} -force_to_die_boundary
+        place_pin -pin_name $port -layer M4 -location [list 0 $south_y] -pin_size [list 0.2 [pin_width M4]] -force_to_die_boundary
         set south_y [expr {$south_y - 0.096}]
       }
     }

@@ -42,6 +42,16 @@ proc read_top_corners {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4*}
 }
 
+# The port delays count from the register whose clock arrival is nearest the mean when the
+# constraints are read, so once the tree is built they are read again after every change of the
+# parasitics. Chosen on a design without wires, that register was 100 ps early against the north
+# band, and hold repair put nine buffers on each cell port's path.
+proc read_top_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+}
+
 # M8 and M9 carry the grid only, and the platform leaves them without resistance.
 proc set_top_wires {} {
   set_kit_wires
@@ -76,6 +86,23 @@ set south_band_registers {g_spine*.u_south.*}
 
 # the slice index in the name of a per-slice spine cell
 set slice_index_pattern {^g_spine\\?\[(\d+)\\?\]}
+
+# track offset, pitch and pin width of each pin layer. M4 and M5 take only the widths of their
+# width table, whose least is 0.024 um.
+set pin_tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+
+proc pin_width {layer} {
+  lindex [dict get $::pin_tracks $layer] 2
+}
+
+# Repeaters are spaced a tenth under the plan's spacing, which leaves room for the router's
+# detours and the moves into the lanes.
+set spacing_aim 0.9
+
+# Bus lanes span the spine but for a margin at each slice edge, and the bits of a lane stand
+# at least a repeater's width apart.
+set lane_margin 2.16
+set lane_column 0.54
 
 # Stations stand in the spine next to the slice pins they serve
 set station_depth 8.1
