@@ -130,16 +130,16 @@ set_dont_touch [get_nets $trunk_nets]
 set_net_routing -layers M6-M7 [get_nets [lsearch -all -inline -not -exact $trunk_nets core_clk]]
 
 # Trees below the taps. The builder balances the whole clock, and counts the slices' own
-# insertion delay from their timing view, so the slice pins come early.
+# insertion delay from their timing view, so the slice pins come early. It may copy clock
+# gates: the north port registers' gates take their enable from the cell ports 470 ps into the
+# cycle, and a copy near each group of registers is clocked later than one gate for all 76.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 20 -max_skew 30
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 -max_skew 30 -clone_clock_gates
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_top_constraints
 
 # Mean clock arrival at the slice's registers, the midpoint of the earliest and latest clock
 # tree paths in its timing view at the slew seen at its pin.
@@ -197,7 +197,7 @@ foreach slice $slices {
   set x [expr {double($x) / $dbu + ($x > $spine_x * $dbu ? -2.0 : 2.0)}]
   set y [expr {double($y) / $dbu}]
   set added {}
-  while {[slice_lead $slice $mean] > 15.0} {
+  while {[slice_lead $slice $mean] > 10.0} {
     lappend added [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$slice getName]/core_clk] \
       -location [list $x $y] -buffer_name "clock_delay_[$slice getName]" -net_name "clock_delay_[$slice getName]"]
     estimate_parasitics -placement
@@ -222,8 +222,12 @@ foreach slice $slices {
     [get_property [get_pins [$slice getName]/core_clk] arrival_max_rise] [llength $added] [expr {-[slice_lead $slice $mean]}]]
 }
 
-# repair at both corners
-repair_timing -setup -hold -hold_margin 10
+read_top_constraints
+
+# Setup repair, with the bus repeaters kept in their lanes. Hold waits for the global route: the
+# port paths of the bands need about 100 ps of padding at SS against the mean register, and
+# padding them here as well as after the global route stacked twelve buffers on some of them.
+repair_timing -setup -skip_cell_moves
 detailed_placement
 global_connect
 check_placement -verbose
