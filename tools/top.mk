@@ -29,7 +29,8 @@ export SLICE_LEF SLICE_LIB SLICE_LIB_FAST
 top_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture top-cts
+.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture top-cts top-route top-final top-gds \
+	top-bus-check top-flat
 FORCE:
 
 # synthesis
@@ -79,10 +80,78 @@ $(TOP)/cts/rtd_top.def: $(TOP)/cts.key
 	$(call run_top,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
 	grep -h '^check:\|^cts:\|^worst slack\|^tns' $(@D)/cts.log
 
+$(TOP)/route.key: $(TOP)/cts/rtd_top.def FORCE
+	$(call top_key,$< $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,route.tcl bus_plan.tcl bus_plan.csv cuts.tcl) $(TOP_SDC),)
+
+$(TOP)/route/rtd_top.def: $(TOP)/route.key
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
+	grep -h '^check:\|^route:\|GRT-9010' $(@D)/route.log | tail -8
+	convert $(@D)/worst_cut.ppm -scale 400% $(@D)/worst_cut.png
+
+$(TOP)/final.key: $(TOP)/route/rtd_top.def FORCE
+	$(call top_key,$< $(TOP_COMMON) $(TOP_FLOW)/final.tcl $(TOP_SDC),)
+
+$(TOP)/final/rtd_top.def: $(TOP)/final.key
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/final.tcl,$(@D)/final.log)
+	grep -h '^check:\|^worst slack\|^tns' $(@D)/final.log
+
+# GDS: the kit's cells are streamed with the final DEF, and the slice's own GDS then takes the
+# place of its empty cell.
+SLICE_GDS ?= $(ROOT)/build/rtd_slice/final/rtd_slice.gds
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(SLICE_LEF)
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/final/rtd_top.gds: $(TOP)/final/rtd_top.def $(SLICE_GDS) $(ROOT)/flow/lib/stream_gds.py $(TOP_FLOW)/merge_slice.py
+	$(PYTHON_EXE) $(ROOT)/flow/lib/stream_gds.py --def $< --top rtd_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) --black-box rtd_slice \
+	  --out $(@D)/rtd_top_cells.gds > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
+	$(PYTHON_EXE) $(TOP_FLOW)/merge_slice.py --top-gds $(@D)/rtd_top_cells.gds --block-gds $(SLICE_GDS) --block rtd_slice \
+	  --block-lef $(SLICE_LEF) --out $@.new >> $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
+	mv $@.new $@
+	grep -h '^stream:\|^merge:' $(@D)/stream.log
+
+# The routed top against the bus plan. BUS_PLAN names another plan, to see the check fail.
+BUS_PLAN ?= $(TOP_FLOW)/bus_plan.csv
+top-bus-check: $(TOP)/final/rtd_top.def
+	mkdir -p $(TOP)/bus_check
+	cd $(ROOT) && BUS_CHECK_DB=$(TOP)/final/rtd_top.odb BUS_PLAN=$(BUS_PLAN) BUS_CHECK_REPORT=$(TOP)/bus_check/report.txt \
+	  laypnr -exit $(TOP_FLOW)/bus_check.tcl > $(TOP)/bus_check/bus_check.log 2>&1; status=$$?; \
+	  cat $(TOP)/bus_check/report.txt; grep -h '^bus check:\|ERROR' $(TOP)/bus_check/bus_check.log; exit $$status
+
+# Flat timing of both levels from their sign-off runs, each mode and corner in a session of its
+# own. The kit's clock gates are read without the condition on their clock arc, which would
+# stop the clock where the scan enable holds SE at 1.
+FLAT := $(TOP)/flat
+FLAT_TOP_OUT ?= $(ROOT)/build/signoff/rtd_top
+FLAT_SLICE_OUT ?= $(ROOT)/build/signoff/rtd_slice
+flat_libs = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib.gz)) \
+	$(FLAT)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+$(FLAT)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@
+
+top-flat: $(call flat_libs,SS) $(call flat_libs,FF)
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(FLAT)/$$mode/$$corner; \
+	  if [ $$corner = SS ]; then libs="$(call flat_libs,SS)"; else libs="$(call flat_libs,FF)"; fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) \
+	    FLAT_REPORTS=$(FLAT)/$$mode/$$corner FLAT_SDC=$(ROOT)/constraints/rtd_top.$$mode.sdc FLAT_LIBS="$$libs" \
+	    sta -no_init -exit -threads $(THREADS) $(ROOT)/scripts/flat_timing.tcl > $(FLAT)/$$mode/$$corner/flat.log 2>&1 || status=1; \
+	  grep -h '^flat:\|^Error' $(FLAT)/$$mode/$$corner/flat.log; \
+	done; done; exit $$status
+
 top-floorplan: $(TOP)/floorplan/rtd_top.def
 top-place: $(TOP)/place/rtd_top.def
 top-congestion: $(TOP)/congestion/cut.txt
 top-cts: $(TOP)/cts/rtd_top.def
+top-route: $(TOP)/route/rtd_top.def
+top-final: $(TOP)/final/rtd_top.def
+top-gds: $(TOP)/final/rtd_top.gds
 
 # Pictures come from OpenROAD itself, since the layout tool draws none. The documents keep a copy.
 top-picture: $(TOP)/place/rtd_top.def
