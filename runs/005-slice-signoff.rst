@@ -1,0 +1,100 @@
+005 slice: sign-off, a port buffer and the ECO
+==============================================
+
+The slice of run 004 was taken to its final database and GDS and signed off
+three times with ``signoff run signoff/rtd_slice.toml -j 4`` (about 20 to 24
+minutes each on the shared machine). Between the first and second runs the
+placement changed, and between the second and third the ECO ran on the second
+run's parasitics. SRAM figures rest on its typical view and are estimates.
+
+.. image:: 005-slice-route.png
+
+The picture is the routed slice after the ECO (``make slice-picture
+PICTURE_STAGE=eco``), without fill, supplies and taps.
+
+First run: an input without a buffer
+------------------------------------
+
+Timing, routing, DRC, LVS and the static drop passed on the first run. The
+electrical check failed on one port::
+
+  FAIL  electrical   12 of 13 items passed, 747 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: aging_tick
+
+``aging_tick`` fed an AND gate straight from its pin. Placement now puts a
+BUFx2 at every input pin whose net reaches anything other than a register or
+a buffer. That took 16 ports, most of them behind inverters which the
+timing-driven placement had added (``link_usable[11]`` to ``[23]``), and the
+second run passed the check.
+
+The ECO
+-------
+
+``make slice-eco`` read the final database of the second run with that run's
+SS and FF parasitics. The flow's timer read them as 86.2 ps of setup slack and
+4.1 ps of hold slack, against the 8.2 ps that sign-off gave at FF, because its
+delay calculation differs. The ECO repaired with a 10 ps setup and a 5 ps hold
+margin. It added 26 hold buffers and resized 102 cells, let only those move,
+and routed again from the wires left, with no violation. The final stage then
+filled the rows and wrote the views and the GDS again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - second run, before the ECO
+     - third run, after the ECO
+   * - setup WNS, func, SS (ps)
+     - +86.3
+     - +86.3
+   * - hold WNS, func, FF (ps)
+     - +8.2
+     - +10.3
+   * - static drop, VDD and VSS
+     - 0.252%, 0.253%
+     - 0.252%, 0.253%
+   * - power, workload at TT (mW)
+     - 55.49
+     - 55.48
+   * - router violations, opens
+     - 0, 0
+     - 0, 0
+   * - cell area (um²)
+     - 3,513.9
+     - 3,513.7
+
+The worst setup path is still a pair count, from the issue logic's merge
+register into the middle pair channel::
+
+  setup/func/SS  0.086317 ns, u_issue.merge_write[8]$_SDFF_PP0_/QN to g_pair[1].u_pair.count[246]$_DFF_P_/D
+  hold/func/FF   0.010253 ns, u_issue.merge_write[18]$_SDFF_PP0_/QN to usable[18]$_DFF_P_/SI
+
+Shift mode passes at every corner (setup at least 4.4 ns, hold the same
+scan hops as above). Port registers lie within 25.4 ps of the mean clock
+arrival at SS (limit 47.05 ps), and the clock pins' slew at TT is at most
+32.2 ps (limit 60 ps). The static drop peaks at bank 4's SRAM, 1.76 mV::
+
+  PASS  ir           2 of 2 items passed, 870 s
+          note: static, with ideal supplies: VDD over its 72 pin shapes on M5; VSS over its 76 pin shapes on M5
+
+The third run ended::
+
+  SIGNOFF FAIL rtd_slice (not signed off): 25 passed; failed: mutants; open: gatesim
+
+The only failing item of the mutants check was our own pending row for it,
+written after the second run, when the bench failed on the RTL as Yosys reads
+it. The bench passes there now, so the row is removed. The verdict with the
+remaining row is expected to be OPEN, and has not been seen yet.
+
+Open and not checked
+--------------------
+
+* Gate-level simulation fails in all 20 runs, on the synthesized netlist as on
+  the final one. The spine's ``credits_in_range`` assertion fires at time 0
+  from a random or all-ones start, before any reset, so the runs end before
+  the slice is exercised. It stands in ``signoff/pending``.
+* The DRC deck ran on 52 of the slice's 260 windows, and 14,528 markers in 8
+  rules that stock blocks break as well were not judged.
+* Flat timing of the top with these views was not run here.
+* The SRAM has no layout in the platform and is an empty cell in the GDS,
+  checked by its LEF pins.
