@@ -208,9 +208,10 @@ proc chain_successors {net end} {
   return $found
 }
 
-# Each chain runs from its scan input through scan flops to its scan output, and together the
-# chains hold every flop once, but for the reset synchronizers.
-proc check_scan_chains {scan_in scan_out chains} {
+# Each chain runs from its scan input through scan flops to its scan output, its hops between
+# flops average at most mean_hop um, and together the chains hold every flop once, but for the
+# reset synchronizers.
+proc check_scan_chains {scan_in scan_out chains mean_hop} {
   set block [ord::get_db_block]
   set flops 0
   foreach inst [$block getInsts] {
@@ -248,8 +249,11 @@ proc check_scan_chains {scan_in scan_out chains} {
       set previous $next
       set net [[$next findITerm QN] getNet]
     }
-    puts [format "check: chain %d holds %d flops over %.0f um" $chain $length \
-      [expr {double($wire) / [$block getDbUnitsPerMicron]}]]
+    set wire [expr {double($wire) / [$block getDbUnitsPerMicron]}]
+    puts [format "check: chain %d holds %d flops over %.0f um" $chain $length $wire]
+    if {$length > 1 && $wire / ($length - 1) > $mean_hop} {
+      error [format "check: chain %d hops %.1f um a flop on average, over %.1f um" $chain [expr {$wire / ($length - 1)}] $mean_hop]
+    }
   }
   if {[dict size $seen] != $flops} {
     error "check: the chains hold [dict size $seen] of $flops flops"

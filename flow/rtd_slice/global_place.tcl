@@ -23,7 +23,9 @@ check_supplies 0
 check_utilization 50 56
 check_pins west M4
 check_keepouts $sram_halo M5
-check_scan_chains scan_in scan_out 2
+# A chain stitched by rows keeps its hops near the flops' own spacing (2.3 um here), and one
+# that zigzags across the slice averages 6 um and more.
+check_scan_chains scan_in scan_out 2 4.0
 
 report_design_area
 report_worst_slack -max
