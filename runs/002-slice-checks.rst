@@ -43,6 +43,9 @@ for it, to see them fail. The spoiled inputs were made by scratch scripts in
    * - two whole scan chains
      - one flop's SI pin left open
      - ``check: chain 0 branches or stops after 747 flops``
+   * - a mean hop of at most 4 um in each chain
+     - the placement of run 004 stitched again with bands of 0.001 um
+     - ``check: chain 0 hops 28.6 um a flop on average, over 4.0 um``
 
 The equivalence check of ``make slice-eqcheck`` was run once on its netlist
 with one gate changed (``_24415_``, an AND2 made an OR2, in the address logic

@@ -86,6 +86,12 @@ written after the second run, when the bench failed on the RTL as Yosys reads
 it. The bench passes there now, so the row is removed. The verdict with the
 remaining row is expected to be OPEN, and has not been seen yet.
 
+Two checks of the new stages were seen to fail on a bad input. The GDS merge,
+given no layout for the SLVT cells, stopped with ``stream: no layout for 40
+cells: AND2x2_ASAP7_75t_SL ...``, and the ECO, given the first run's
+parasitics against the present database, stopped with ``eco: sign-off's
+parasitics are older than the final database``.
+
 Open and not checked
 --------------------
 
