@@ -6,6 +6,7 @@
     "rtl/rtd_sync.sv",
     "rtl/rtd_reset_sync.sv",
     "rtl/rtd_clock_gate.sv",
+    "rtl/rtd_check_enable.sv",
     "rtl/rtd_sram_64x256.sv",
     "rtl/rtd_pipe.sv",
     "rtl/rtd_hold_register.sv",
@@ -32,14 +33,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rtd_tb",
-    "files": ["model/rtd_ref.sv", "tb/rtd_tb.sv"],
+    "files": [
+      "model/rtd_ref.sv",
+      "tb/rtd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -58,12 +80,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rtd_ref.sv",
-  "macros": ["fakeram7_64x256", "rtd_slice"],
+  "macros": [
+    "fakeram7_64x256",
+    "rtd_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rtd_top/setup.tcl",
-    "sdc": ["constraints/rtd_top.func.sdc"]
+    "sdc": [
+      "constraints/rtd_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": 0.5},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": 0.5
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,6 +3,7 @@
   "files": [
     "rtl/rtd_pkg.sv",
     "rtl/rtd_clock_gate.sv",
+    "rtl/rtd_check_enable.sv",
     "rtl/rtd_sram_64x256.sv",
     "rtl/rtd_prio_enc.sv",
     "rtl/rtd_aging.sv",

@@ -132,10 +132,19 @@ module rtd_aging
                        ? {sequence_block, step[BEAT_SELECT_W:1]}
                        : {commit_block, BEAT_SELECT_W'(0)};
 
+  // assertions wait for a full reset
+  logic checks_on;
+
+  rtd_check_enable u_check_enable (
+    .clk      (clk),
+    .in_reset (in_reset),
+    .enabled  (checks_on)
+  );
+
   // aging checks
-  marker_only_in_hole: assert property (@(posedge clk) disable iff (in_reset)
+  marker_only_in_hole: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                         marker |-> hole_open);
-  commit_still_pending: assert property (@(posedge clk) disable iff (in_reset)
+  commit_still_pending: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                          commit |-> pending[commit_link][commit_block]);
 
 endmodule

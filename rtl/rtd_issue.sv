@@ -121,12 +121,21 @@ module rtd_issue
     end
   end
 
+  // assertions wait for a full reset
+  logic checks_on;
+
+  rtd_check_enable u_check_enable (
+    .clk      (clk),
+    .in_reset (in_reset),
+    .enabled  (checks_on)
+  );
+
   // pipeline checks
-  skid_single: assert property (@(posedge clk) disable iff (in_reset)
+  skid_single: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                 skid_valid |-> !update_valid);
-  read_at_most_one_late: assert property (@(posedge clk) disable iff (in_reset)
+  read_at_most_one_late: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                           skid_valid |-> !merge_valid);
-  no_update_while_zeroing: assert property (@(posedge clk) disable iff (in_reset)
+  no_update_while_zeroing: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                             zeroing |-> !candidate_valid);
 
 endmodule

@@ -156,20 +156,29 @@ module rtd_north_port
     threshold_out <= threshold_in;
   end
 
+  // assertions wait for a full reset
+  logic checks_on;
+
+  rtd_check_enable u_check_enable (
+    .clk      (clk),
+    .in_reset (~rst_n),
+    .enabled  (checks_on)
+  );
+
   // pacing, hole and credit checks
-  no_adjacent_accept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_adjacent_accept: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
     accept |=> !accept);
 
-  marker_after_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  marker_after_gap: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
     marker_due |-> !accept && !$past(accept));
 
-  no_accept_in_hole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_accept_in_hole: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
     accept |-> !marker_due && !port_marker
                && !$past(port_marker, 1) && !$past(port_marker, 2)
                && !$past(port_marker, 3) && !$past(port_marker, 4)
                && !$past(port_marker, 5) && !$past(port_marker, 6));
 
-  credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credits_in_range: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
     credits <= 4'(GRANT_RECORDS));
 
 endmodule

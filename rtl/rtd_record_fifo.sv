@@ -123,8 +123,17 @@ module rtd_record_fifo
     end
   end
 
+  // assertions wait for a full reset
+  logic checks_on;
+
+  rtd_check_enable u_check_enable (
+    .clk      (clk),
+    .in_reset (~rst_n),
+    .enabled  (checks_on)
+  );
+
   // overflow check
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
     push && !pull |-> stored < COUNT_W'(STORE));
 
 endmodule

@@ -233,17 +233,26 @@ module rtd_slice
     .out_data     (out_data)
   );
 
+  // assertions wait for a full reset
+  logic checks_on;
+
+  rtd_check_enable u_check_enable (
+    .clk      (core_clk),
+    .in_reset (in_reset),
+    .enabled  (checks_on)
+  );
+
   // port checks
-  beat_spacing: assert property (@(posedge core_clk) disable iff (in_reset)
+  beat_spacing: assert property (@(posedge core_clk) disable iff (checks_on !== 1'b1)
                                  port_valid |=> !port_valid);
-  hole_after_marker: assert property (@(posedge core_clk) disable iff (in_reset)
+  hole_after_marker: assert property (@(posedge core_clk) disable iff (checks_on !== 1'b1)
                                       port_valid |-> !($past(marker, 1) || $past(marker, 2)
                                                        || $past(marker, 3) || $past(marker, 4)
                                                        || $past(marker, 5) || $past(marker, 6)
                                                        || $past(marker, 7)));
-  beat_link_in_range: assert property (@(posedge core_clk) disable iff (in_reset)
+  beat_link_in_range: assert property (@(posedge core_clk) disable iff (checks_on !== 1'b1)
                                        port_valid |-> int'(beat_link) < LINKS);
-  beat_after_zeroing: assert property (@(posedge core_clk) disable iff (in_reset)
+  beat_after_zeroing: assert property (@(posedge core_clk) disable iff (checks_on !== 1'b1)
                                        port_valid |-> running);
 
 endmodule

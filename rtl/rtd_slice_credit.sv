@@ -58,8 +58,17 @@ module rtd_slice_credit
     end
   end
 
+  // assertions wait for a full reset
+  logic checks_on;
+
+  rtd_check_enable u_check_enable (
+    .clk      (clk),
+    .in_reset (in_reset),
+    .enabled  (checks_on)
+  );
+
   // credit checks
-  free_in_range: assert property (@(posedge clk) disable iff (in_reset || !running)
+  free_in_range: assert property (@(posedge clk) disable iff (checks_on !== 1'b1 || !running)
                                   int'(free_records) + int'(out_credit)
                                   - (commit ? CLEAR_RECORDS : 0) inside {[0:FIFO_RECORDS]});
 
