@@ -11,7 +11,7 @@ SLICE := $(ROOT)/build/rtd_slice
 SLICE_FLOW := $(ROOT)/flow/rtd_slice
 SLICE_SDC := $(ROOT)/constraints/rtd_slice.func.sdc
 SLICE_UNITS := rtd_slice rtd_slice_* rtd_bank rtd_pair rtd_reduce rtd_issue rtd_aging rtd_prio_enc \
-	rtd_record_out rtd_sram_64x256 rtd_clock_gate
+	rtd_record_out rtd_sram_64x256 rtd_clock_gate rtd_check_enable
 SLICE_RTL := $(ROOT)/rtl/rtd_pkg.sv $(sort $(foreach unit,$(SLICE_UNITS),$(wildcard $(ROOT)/rtl/$(unit).sv)))
 FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 
