@@ -83,3 +83,37 @@ check-reset-x:
 	$(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk check-reset-x-rtl || status=1; \
 	$(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk check-reset-x-gates || status=1; \
 	exit $$status
+
+# Targets
+# Utilization, channels and SLVT come from the final layouts and netlists. The hop's clock
+# arrivals come from a flat timing run of both levels at each corner.
+SLICE_DEF ?= $(CHECKS_ROOT)/build/rtd_slice/final/rtd_slice.def
+TOP_DEF ?= $(CHECKS_ROOT)/build/rtd_top/final/rtd_top.def
+SLICE_ABSTRACT ?= $(CHECKS_ROOT)/build/rtd_slice/views/rtd_slice.lef
+SLICE_SPEF ?= $(CHECKS_ROOT)/build/rtd_slice/final/rtd_slice.spef
+TOP_SPEF ?= $(CHECKS_ROOT)/build/rtd_top/final/rtd_top.spef
+HOP_CORNERS := SS FF
+targets_tool = python3 $(CHECKS_ROOT)/scripts/targets.py
+hop_libs = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+check-targets:
+	mkdir -p $(CHECKS)/targets
+	rm -f $(CHECKS)/targets/*.arrivals $(CHECKS)/targets/hop_registers.txt
+	status=0; \
+	$(targets_tool) layout --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --slice-lef $(SLICE_ABSTRACT) \
+	  $(addprefix --lef ,$(SCAN_LEFS)) --netlist $(SLICE_NETLIST) --netlist $(TOP_NETLIST) || status=1; \
+	$(targets_tool) registers --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) $(addprefix --lef ,$(SCAN_LEFS)) \
+	  --registers $(CHECKS)/targets/hop_registers.txt || exit 1; \
+	for corner in $(HOP_CORNERS); do \
+	  if [ $$corner = SS ]; then libs="$(call hop_libs,SS)"; else libs="$(call hop_libs,FF)"; fi; \
+	  cd $(CHECKS_ROOT) && TARGETS_LIBS="$$libs" TARGETS_SDC=constraints/rtd_top.func.sdc \
+	    TARGETS_SLICE_NETLIST=$(SLICE_NETLIST) TARGETS_TOP_NETLIST=$(TOP_NETLIST) TARGETS_SLICE_SPEF=$(SLICE_SPEF) \
+	    TARGETS_TOP_SPEF=$(TOP_SPEF) TARGETS_REGISTERS=$(CHECKS)/targets/hop_registers.txt \
+	    timeout $(CHECK_TIMEOUT) sta -no_init -exit -threads $(CHECK_THREADS) scripts/targets.tcl > $(CHECKS)/targets/$$corner.log 2>&1 \
+	    || { echo "targets: FAIL the $$corner timing run ended with status $$?"; grep -h '^Error' $(CHECKS)/targets/$$corner.log | tail -3; status=1; }; \
+	  grep '^hop' $(CHECKS)/targets/$$corner.log > $(CHECKS)/targets/$$corner.arrivals; \
+	done; \
+	$(targets_tool) skew $(foreach corner,$(HOP_CORNERS),--arrivals $(CHECKS)/targets/$(corner).arrivals) || status=1; \
+	exit $$status
