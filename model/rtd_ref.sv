@@ -396,13 +396,16 @@ package rtd_ref_pkg;
       return shortest;
     endfunction
 
-    // the single aging period in effect over [from, to], or -1 if it changed
-    function int steady_period(int from, int to);
-      aging.values(from, to);
-      if (aging.found.size() != 1) begin
-        return -1;
+    // the edge from which the aging period has not changed
+    function int aging_settled();
+      int edge_from;
+      edge_from = 0;
+      foreach (aging.hi[i]) begin
+        if (aging.hi[i] > edge_from) begin
+          edge_from = aging.hi[i];
+        end
       end
-      return int'(aging.found[0][23:0]);
+      return edge_from;
     endfunction
 
     // table and records
