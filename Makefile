@@ -4,8 +4,14 @@ SHELL := /bin/bash
 
 SIGNOFF_JOBS ?= 8
 
+# the equivalence rules resolve build/ when they are read
+$(shell mkdir -p build)
+
 include tools/tools.mk
--include tools/top.mk
+include tools/top.mk
+-include tools/checks.mk
+include mk/checks.mk
+include mk/views.mk
 
 .PHONY: help test test-function test-early test-flow model signoff views
 
@@ -19,8 +25,8 @@ help:
 test: test-function test-flow test-early
 
 test-function:
-	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_slice_function
-	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_top_function
+	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 test-flow: slice-ci
 
@@ -31,3 +37,18 @@ test-early: slice-global top-synth
 # model check, outside CI
 model:
 	$(MAKE) -C formal model
+
+# every level from a clean checkout to GDS, the sign-off runs and our own checks;
+# every step runs, and the target fails at the end if any of them failed
+signoff:
+	@failed=""; \
+	for step in slice-gds slice-views top-gds; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_slice || failed="$$failed signoff-slice"; \
+	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_top || failed="$$failed signoff-top"; \
+	for step in top-flat top-bus-check checks; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
