@@ -60,7 +60,7 @@ check-scan:
 
 # Reset from an unknown start
 # The RTL runs with the models the bench uses, the netlists with the kit's cells.
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))")
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))")
 XCHECK_RTL ?= $(addprefix $(CHECKS_ROOT)/,$(RTL_FILES)) $(CHECKS_ROOT)/model/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL)
 XCHECK_GATES ?= $(CHECKS_ROOT)/rtl/rtd_pkg.sv $(SRAM_MODEL) $(SLICE_NETLIST) $(TOP_NETLIST)
 

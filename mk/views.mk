@@ -1,20 +1,20 @@
 # Hand-off views of both levels, gathered from where the flows and sign-off leave them
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF := $(VIEWS_ROOT)/build/handoff
-VIEW_LEVELS := rtd_slice rtd_top
-VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift
+HANDOFF_LEVELS := rtd_slice rtd_top
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 
 # The views of one level, each as SOURCE:NAME in the hand-off folder
 level_views = \
 	$(VIEWS_ROOT)/build/$(1)/final/$(1).gds:$(1).gds \
 	$(VIEWS_ROOT)/build/$(1)/views/$(1).lef:$(1).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_ROOT)/build/$(1)/views/$(1)_$(corner).lib:$(1)_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_ROOT)/build/$(1)/views/$(1)_$(corner).lib:$(1)_$(corner).lib) \
 	$(VIEWS_ROOT)/build/$(1)/final/$(1).v:$(1).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_ROOT)/build/signoff/$(1)/parasitics/$(corner).spef:$(1)_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS_ROOT)/constraints/$(1).$(mode).sdc:$(1).$(mode).sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_ROOT)/build/signoff/$(1)/parasitics/$(corner).spef:$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/$(1).$(mode).sdc:$(1).$(mode).sdc)
 
-HANDOFF_VIEWS := $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(call level_views,$(level))))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call level_views,$(level))))
 
 .PHONY: views
 
@@ -26,7 +26,7 @@ views:
 	  source=$${entry#*/}; source=$${source%:*}; \
 	  if [ ! -s $$source ]; then echo "views: missing $$source"; missing=$$((missing + 1)); fi; \
 	done; \
-	for level in $(VIEW_LEVELS); do \
+	for level in $(HANDOFF_LEVELS); do \
 	  if [ ! -s $(VIEWS_ROOT)/build/$$level/final/$$level.def ]; then echo "views: missing the final layout of $$level"; missing=$$((missing + 1)); fi; \
 	done; \
 	if [ $$missing -gt 0 ]; then echo "views: FAIL $$missing of $(words $(HANDOFF_VIEWS)) views missing"; exit 1; fi
@@ -44,4 +44,4 @@ views:
 	  mkdir -p $(HANDOFF)/$$level && cp $$source $(HANDOFF)/$$level/$$name || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* > manifest.sha256
-	@echo "views: $(words $(HANDOFF_VIEWS)) views of $(VIEW_LEVELS) in $(HANDOFF)"
+	@echo "views: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_LEVELS) in $(HANDOFF)"
