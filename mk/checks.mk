@@ -11,7 +11,13 @@ TOP_NETLIST ?= $(CHECKS_ROOT)/build/rtd_top/final/rtd_top.v
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl check-reset-x-gates check-targets
 
-checks: check-scan check-reset-x check-targets
+# Every check runs, and the target fails at the end if any of them failed.
+checks:
+	@failed=""; \
+	for check in check-scan check-reset-x check-targets; do \
+	  $(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi
 
 # Cell models
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so
