@@ -397,7 +397,7 @@ class Level:
         return stages
 
     def functional_readers(self, net):
-        """Pins that read a net through buffers and inverters, scan inputs aside."""
+        """Pins that read a net through buffers and inverters, the scan path aside."""
         readers = []
         seen = {net}
         stack = [net]
@@ -405,7 +405,8 @@ class Level:
             current = stack.pop()
             for instance_name, pin in self.netlist.loads.get(current, []):
                 if instance_name is None:
-                    readers.append((None, pin))
+                    if not pin.startswith("scan_out["):
+                        readers.append((None, pin))
                     continue
                 cell = self.cell(instance_name)
                 if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
@@ -512,7 +513,9 @@ def judge_structure(level, is_top):
     for chain in level.chains:
         index = chain["index"]
         clocks = chain["clocks"]
-        if len(clocks) != 1:
+        if not clocks:
+            errors.append(f"chain {index} holds no flop")
+        elif len(clocks) != 1:
             errors.append(f"chain {index} mixes clocks: {clocks}")
         for clock in clocks:
             if clock not in level.netlist.module.direction:
@@ -613,8 +616,10 @@ def judge_command(arguments):
             failures.append(f"chain {index} was simulated but not traced")
     for failure in failures:
         print(f"scan: FAIL {failure}")
-    for error in traced["errors"]:
+    for error in traced["errors"][:40]:
         print(f"scan: FAIL {error}")
+    if len(traced["errors"]) > 40:
+        print(f"scan: FAIL {len(traced['errors']) - 40} more structural faults in {arguments.json}")
     return 1 if failures or traced["errors"] else 0
 
 
