@@ -133,6 +133,15 @@ Seen to fail
      - one ``hclk`` flop of chain 24 clocked from a ``core_clk`` leaf
      - ``chain 24 mixes clocks: {'hclk': 92, 'core_clk': 1}``, while the shift
        itself passed
+   * - scan
+     - chain 24 cut after ``u_ahb.u_core_sync.stage1[1]``, whose output then
+       drove ``scan_out[24]``
+     - ``chain 24 ends on the synchronizer first stage
+       u_ahb.u_core_sync.stage1[1]$_DFF_P_``
+   * - scan
+     - chain 17 hung behind chain 16, with ``scan_out[16]`` taken from the end
+       of chain 17
+     - ``chain 16 holds 4788 flops, over 2500``, ``chain 17 holds no flop``
    * - reset X
      - the RTL's reset of ``in_pause`` in ``rtd_slice_credit`` removed
      - ``272 samples with an unknown control output`` (``in_pause`` 15,
@@ -159,11 +168,17 @@ Seen to fail
 What is not checked
 -------------------
 
+The first try of the synchronizer rule passed its spoiled netlist. The first
+stage was recognised by its readers, which must all be data pins of flops on
+its own clock, and the ``scan_out`` port that the spoiled chain hung on it
+counted as a reader, so it no longer looked like a first stage. The scan path
+is now left out of the readers, and the rule then failed as shown above, while
+the real netlist still passes.
+
 The shift runs at zero delay on the kit's cell models without their timing, so
 it proves the chains' connections, enables and polarity, and not their shift
 timing, which sign-off times in the shift mode. Both clocks share one waveform
-in the shift bench. The limit of 2,500 flops a chain and the rule on
-synchronizer first stages were not seen failing on a spoiled netlist. The reset
+in the shift bench. The reset
 bench holds every data input at 0, applies both resets together only, and does
 not try each reset alone, which the testbench does. The hop spread rests on the
 flow's own extraction of each level and on a reading of sign-off's limit; with
