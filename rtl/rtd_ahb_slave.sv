@@ -116,7 +116,7 @@ module rtd_ahb_slave
   assign settled = settle_left == 3'd0;
 
   // transfer
-  logic early;
+  logic [1:0] early;
   logic start;
   logic finish;
 
@@ -125,22 +125,29 @@ module rtd_ahb_slave
 
   // early marks an access captured during this reset. One that was waiting
   // when the reset came belongs to a master that has been reset too, so it is
-  // dropped.
+  // dropped. A capture is kept for at most two more reset edges, which covers
+  // the synchronizer's release and one cycle of metastability. A longer hold
+  // would let a captured state from power-up survive a reset of any length and
+  // be served as an access after it.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       request <= 1'b0;
       hresp <= 1'b0;
-      if (address_phase || (early && state == CAPTURED)) begin
+      if (address_phase) begin
         state <= CAPTURED;
         hreadyout <= 1'b0;
-        early <= 1'b1;
+        early <= 2'b11;
+      end else if (early != 2'b00 && state == CAPTURED) begin
+        state <= CAPTURED;
+        hreadyout <= 1'b0;
+        early <= {early[0], 1'b0};
       end else begin
         state <= IDLE;
         hreadyout <= 1'b1;
-        early <= 1'b0;
+        early <= 2'b00;
       end
     end else begin
-      early <= 1'b0;
+      early <= 2'b00;
       case (state)
         IDLE, ERROR_SECOND: begin
           hresp <= 1'b0;
