@@ -2,10 +2,10 @@
 ==============================================
 
 The slice of run 004 was taken to its final database and GDS and signed off
-three times with ``signoff run signoff/rtd_slice.toml -j 4`` (about 20 to 24
-minutes each on the shared machine). Between the first and second runs the
-placement changed, and between the second and third the ECO ran on the second
-run's parasitics. SRAM figures rest on its typical view and are estimates.
+with ``signoff run signoff/rtd_slice.toml -j 4`` (about 20 to 26 minutes a run
+on the shared machine). Between the first and second runs the placement
+changed, and between the second and third the ECO ran on the second run's
+parasitics. SRAM figures rest on its typical view and are estimates.
 
 .. image:: 005-slice-route.png
 
@@ -83,8 +83,23 @@ The third run ended::
 
 The only failing item of the mutants check was our own pending row for it,
 written after the second run, when the bench failed on the RTL as Yosys reads
-it. The bench passes there now, so the row is removed. The verdict with the
-remaining row is expected to be OPEN, and has not been seen yet.
+it. The bench passed there by then, so the row was removed.
+
+Gate-level simulation failed in all 20 runs of the first three, on the
+synthesized netlist as on the final one, because the spine's
+``credits_in_range`` assertion fired at time 0 from a random or all-ones start,
+before any reset. Once the design's assertions waited for the reset, the slice
+was built again from synthesis. The layout came out the same, cell for cell,
+and so did the ECO (26 hold buffers, 102 cells resized). A fourth run on the
+routed layout passed everything but our then stale pending row, and the fifth,
+on the ECO's layout with ``--record``, ended::
+
+  PASS  gatesim      20 of 20 items passed, 1277 s
+  PASS  mutants      2 of 2 items passed, 1549 s
+  SIGNOFF PASS rtd_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the third run (setup +86.3 ps, hold +10.3 ps, drop
+0.252%, 55.48 mW), and they stand in ``runs/signoff.csv``.
 
 Two checks of the new stages were seen to fail on a bad input. The GDS merge,
 given no layout for the SLVT cells, stopped with ``stream: no layout for 40
@@ -95,10 +110,8 @@ parasitics are older than the final database``.
 Open and not checked
 --------------------
 
-* Gate-level simulation fails in all 20 runs, on the synthesized netlist as on
-  the final one. The spine's ``credits_in_range`` assertion fires at time 0
-  from a random or all-ones start, before any reset, so the runs end before
-  the slice is exercised. It stands in ``signoff/pending``.
+* One mutant survives (103, an aging counter bit stuck at 1 in link 11), which
+  the check notes but does not fail on.
 * The DRC deck ran on 52 of the slice's 260 windows, and 14,528 markers in 8
   rules that stock blocks break as well were not judged.
 * Flat timing of the top with these views was not run here.

@@ -15,3 +15,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 004,slice,final,81.7,0,2.8,,0,12950,,"flow's own extraction; hold at FF"
 005,slice,signoff,86.3,0,8.2,,0,,,"sign-off on the routed layout with port buffers; hold at FF; IR 0.252%"
 005,slice,eco,86.3,0,10.3,,0,,,"sign-off after the ECO: 26 hold buffers, 102 resized"
+005,slice,signoff,86.3,0,10.3,,0,,,"SIGNOFF PASS after the ECO, rebuilt from synthesis with the assertion enable"

@@ -9,7 +9,7 @@ rtd_slice,excepted_endpoints,0
 rtd_slice,exceptions,2
 rtd_slice,hold_slack_ns,0.010253
 rtd_slice,period_ns,0.941
-rtd_slice,power_mw,55.4817
+rtd_slice,power_mw,55.4801
 rtd_slice,setup_slack_ns,0.086317
 rtd_slice,synth_cells,21708
 rtd_slice,timed_endpoints,19700
