@@ -4,7 +4,7 @@
 These are the project's own checks of what sign-off does not measure. Each was
 run on the final databases of both levels as they stood when this record was
 written (the slice's final netlist of 24,428 cells and the first routed top of
-63,933 cells), and each was run once on an input spoiled for it, to see it fail.
+61,934 cells), and each was run once on an input spoiled for it, to see it fail.
 The spoiled inputs were made by ``sed`` in ``build/checks/spoiled/`` from the
 final files, and none of them is kept.
 
@@ -78,11 +78,11 @@ Results
      - 2.16 um between every pair of rows in both columns, with no cell in them
      - pass
    * - SLVT
-     - slice 3.2% (793 of 24,428 cells), top 10.6% (6,789 of 63,933)
+     - slice 3.2% (793 of 24,428 cells), top 13.4% (8,272 of 61,934)
      - pass
    * - hop spread
-     - at SS every hop register within 46.6 ps of its hop's mean (worst
-       ``u_slice_5``), at FF within 26.4 ps, against 47 ps
+     - at SS every hop register within 42.9 ps of its hop's mean (worst
+       ``u_slice_6``), at FF within 25.0 ps, against 47 ps
      - pass
    * - views
      - the slice's 11 views are gathered. The top has no GDS, abstract, timing
@@ -108,8 +108,8 @@ register behind it in the slice (191 in each slice, 188 stations beside each
 slice). Their clock pins' late arrivals come from a flat timing run with the
 top's functional constraints and each level's final parasitics. The limit is
 sign-off's rule for port registers on ASAP7, read as the wider of 5% of the
-period and 30 ps. At SS the slice's port registers are clocked 35 to 62 ps
-after their stations on average, and at FF 16 to 34 ps.
+period and 30 ps. At SS the slice's port registers are clocked 39 to 60 ps
+after their stations on average, and at FF 19 to 35 ps.
 
 Seen to fail
 ------------
