@@ -85,8 +85,8 @@ Results
        ``u_slice_6``), at FF within 25.0 ps, against 47 ps
      - pass
    * - views
-     - the slice's 11 views are gathered. The top has no GDS, abstract, timing
-       views or sign-off parasitics yet, so 8 of 22 views are missing.
+     - the slice's 11 views are gathered. The top has no abstract, timing
+       views or sign-off parasitics yet, so 7 of 22 views are missing.
      - fail
 
 The unknown AHB outputs come from the slave's reset branch. While its reset is
@@ -160,7 +160,7 @@ Seen to fail
        clocks its port registers early
    * - views
      - the top's views absent (the current design)
-     - ``views: FAIL 8 of 22 views missing``
+     - ``views: FAIL 7 of 22 views missing``
    * - views
      - a scratch copy of the slice's views with a newer final DEF
      - ``views: FAIL 9 views older than their level's final layout``
