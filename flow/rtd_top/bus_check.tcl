@@ -33,10 +33,12 @@ proc station_of {inst} {
   list $index $kind
 }
 
+# Legal placement may leave a cell a few rows past the edge of its band or station, which the
+# check allows up to one band step.
 proc in_band {inst band} {
   lassign [dict get $::bands $band] low high
   set y [y_of $inst]
-  expr {$y >= $low && $y <= $high}
+  expr {$y >= $low - $::band_step && $y <= $high + $::band_step}
 }
 
 # Loads that a pin reaches through buffers and inverters, with the nets on the way. Scan inputs
@@ -141,7 +143,7 @@ proc check_bus {row slice} {
     # The station stands beside its slice's pins.
     set box [$slice getBBox]
     set y [y_of $station]
-    if {$y < double([$box yMin]) / $::dbu || $y > double([$box yMax]) / $::dbu} {
+    if {$y < double([$box yMin]) / $::dbu - $::band_step || $y > double([$box yMax]) / $::dbu + $::band_step} {
       lappend faults "station [$station getName] is not beside [$slice getName]"
     }
     lappend hop_nets {*}$nets

@@ -168,3 +168,26 @@ proc lay_bus_lanes {file} {
   }
   puts "bus plan: $moved repeaters laid in $lanes lanes of [format %.2f $lane_width] um"
 }
+
+# Repeaters of the long hops that repair made weaker than BUFx4 take that size again. A buffer
+# that drives less than min_wire of wire is a hold pad, not a repeater, and keeps its size.
+proc strengthen_bus_repeaters {file min_wire} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set slices [slice_instances]
+  set strengthened 0
+  foreach row [read_bus_plan $file] {
+    foreach chain [hop_repeaters [lindex $slices [dict get $row slice]] [dict get $row slice_pins]] {
+      foreach repeater $chain {
+        set master [[$repeater getMaster] getName]
+        if {![regexp {^BUFx[23]_ASAP7_75t_(L|R|SL)$} $master -> vt]} continue
+        set output [[signal_pin $repeater output] getNet]
+        set box [$output getTermBBox]
+        if {[$box dx] + [$box dy] < $min_wire * $dbu} continue
+        replace_cell [get_cells [$repeater getName]] BUFx4_ASAP7_75t_$vt
+        incr strengthened
+      }
+    }
+  }
+  puts "bus plan: $strengthened repeaters made BUFx4 again"
+}

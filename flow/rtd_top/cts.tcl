@@ -1,5 +1,6 @@
 # rtd_top clock tree: a trunk from the west pin to the spine, taps at each slice row and band
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] bus_plan.tcl]
 source $flow_root/lib/checks.tcl
 
 read_top_corners
@@ -228,6 +229,8 @@ read_top_constraints
 # port paths of the bands need about 100 ps of padding at SS against the mean register, and
 # padding them here as well as after the global route stacked twelve buffers on some of them.
 repair_timing -setup -skip_cell_moves
+strengthen_bus_repeaters [file join [file dirname [info script]] bus_plan.csv] 20.0
+lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 
 read_top_corners
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 set_top_wires
 
 # fill every row

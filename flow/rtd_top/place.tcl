@@ -46,11 +46,12 @@ adopt_repeaters $fence_reach
 detailed_placement
 
 # Setup repair on the placed wires. The spine has room, so a point of period is worth ten of area.
-# Repairs move no cells from here on, since they would draw the bus repeaters out of their lanes
-# and back onto the straight line between the stations and the bands.
+# The repair may move cells, and the buses' repeaters then go back into their lanes. The later
+# stages repair without moving cells.
 estimate_parasitics -placement
 set_opt_config -area_per_period 10
-repair_timing -setup -skip_cell_moves
+repair_timing -setup
+lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
 adopt_repeaters $fence_reach
 detailed_placement
 estimate_parasitics -placement

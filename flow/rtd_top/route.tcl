@@ -30,6 +30,8 @@ read_top_constraints
 puts "route: global setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 repair_timing -setup -hold -hold_margin 5 -skip_cell_moves
+strengthen_bus_repeaters [file join [file dirname [info script]] bus_plan.csv] 20.0
+lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
 detailed_placement
 global_connect
 global_route -start_incremental

@@ -1,0 +1,90 @@
+# rtd_top timing ECO on the routed database, with extracted parasitics
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] bus_plan.tcl]
+source $flow_root/lib/checks.tcl
+
+read_top_corners
+read_db $build/route/$design.odb
+set_top_wires
+set_routing_layers -signal M2-M7 -clock M2-M7
+apply_bus_plan [file join [file dirname [info script]] bus_plan.csv]
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+read_top_constraints
+puts "eco: routed setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts "eco: routed hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# The last misses are repaired on extracted wires, in rounds that route and extract again and
+# are taken back where they lose.
+file mkdir $build/eco
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+extract_parasitics -ext_model_file $rules -for_timing
+read_top_constraints
+
+# Where a cell port's short path to a credit counter shares its last gates with the long one
+# from cell_valid, the repair pads neither and hold stays short. Each such end gets buffers at
+# the input nearest it on its shortest path that has the setup slack to spare, so that only
+# the short path slows down.
+# A pad adds about 20 ps at the corner where hold is short and costs up to 35 ps of setup at SS.
+set hold_margin 5.0
+set setup_guard 10.0
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_setup 35.0
+set block [ord::get_db_block]
+
+# A round pads every end that misses hold, then routes the new wires and extracts again.
+proc pad_hold_round {} {
+  set padded 0
+  global_route -start_incremental
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+    set deficit [expr {$::hold_margin - [get_property $end slack]}]
+    set pads [expr {min(6, int(ceil($deficit / 20.0)))}]
+    set target ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slack_max] >= $pads * $::pad_setup + $::setup_guard} {
+        set target $pin
+      }
+    }
+    if {$target eq ""} {
+      puts "eco: no room for hold padding on the way to [get_full_name [get_property $end endpoint]]"
+      continue
+    }
+    set old_net [$::block findNet [get_full_name [get_nets -of_objects $target]]]
+    lassign [[$::block findITerm [get_full_name $target]] getAvgXY] found x y
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      insert_buffer -buffer_cell $::pad_cell -load_pins $target -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name hold_pad -net_name hold_pad
+    }
+    if {[$old_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$old_net getWire]
+    }
+    incr padded
+    puts [format "eco: %d buffers at %s for %.1f ps of hold" $pads [get_full_name $target] $deficit]
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $::build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  extract_parasitics -ext_model_file $::rules -for_timing
+  read_top_constraints
+  return $padded
+}
+
+for {set round 1} {$round <= 3 && [llength [find_timing_paths -path_delay min -slack_max 0]]} {incr round} {
+  if {![pad_hold_round]} break
+}
+check_placement -verbose
+check_supplies 1
+
+# Extraction drops the router's patches, so the router passes once more before the database is
+# written, and the figures come from a last extraction after it.
+detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+save_stage $build/eco $design
+extract_parasitics -ext_model_file $rules -for_timing
+read_top_constraints
+puts "eco: repaired setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts "eco: repaired hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
