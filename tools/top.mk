@@ -29,7 +29,7 @@ export SLICE_LEF SLICE_LIB SLICE_LIB_FAST
 top_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture top-cts top-route top-final top-gds \
+.PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture top-cts top-route top-eco top-final top-gds \
 	top-bus-check top-flat
 FORCE:
 
@@ -73,7 +73,7 @@ $(TOP)/congestion/cut.txt: $(TOP)/place/rtd_top.def
 	cat $@
 
 $(TOP)/cts.key: $(TOP)/place/rtd_top.def FORCE
-	$(call top_key,$< $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_SDC) $(SLICE_LIB_FAST),)
+	$(call top_key,$< $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/bus_plan.tcl $(TOP_SDC) $(SLICE_LIB_FAST),)
 
 $(TOP)/cts/rtd_top.def: $(TOP)/cts.key
 	mkdir -p $(@D)
@@ -89,7 +89,15 @@ $(TOP)/route/rtd_top.def: $(TOP)/route.key
 	grep -h '^check:\|^route:\|GRT-9010' $(@D)/route.log | tail -8
 	convert $(@D)/worst_cut.ppm -scale 400% $(@D)/worst_cut.png
 
-$(TOP)/final.key: $(TOP)/route/rtd_top.def FORCE
+$(TOP)/eco.key: $(TOP)/route/rtd_top.def FORCE
+	$(call top_key,$< $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,eco.tcl bus_plan.tcl bus_plan.csv) $(TOP_SDC),)
+
+$(TOP)/eco/rtd_top.def: $(TOP)/eco.key
+	mkdir -p $(@D)
+	$(call run_top,$(TOP_FLOW)/eco.tcl,$(@D)/eco.log)
+	grep -h '^check:\|^eco:' $(@D)/eco.log
+
+$(TOP)/final.key: $(TOP)/eco/rtd_top.def FORCE
 	$(call top_key,$< $(TOP_COMMON) $(TOP_FLOW)/final.tcl $(TOP_SDC),)
 
 $(TOP)/final/rtd_top.def: $(TOP)/final.key
@@ -104,8 +112,13 @@ TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL
 	$(SLICE_LEF)
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP)/final/rtd_top.gds: $(TOP)/final/rtd_top.def $(SLICE_GDS) $(ROOT)/flow/lib/stream_gds.py $(TOP_FLOW)/merge_slice.py
-	$(PYTHON_EXE) $(ROOT)/flow/lib/stream_gds.py --def $< --top rtd_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# The slice's GDS is read by its checksum only, so that make never tries to build it from here.
+$(TOP)/gds.key: $(TOP)/final/rtd_top.def FORCE
+	test -f $(SLICE_GDS) || { echo "gds: no slice GDS at $(SLICE_GDS)"; exit 1; }
+	$(call top_key,$< $(SLICE_GDS) $(SLICE_LEF) $(ROOT)/flow/lib/stream_gds.py $(TOP_FLOW)/merge_slice.py,)
+
+$(TOP)/final/rtd_top.gds: $(TOP)/gds.key
+	$(PYTHON_EXE) $(ROOT)/flow/lib/stream_gds.py --def $(TOP)/final/rtd_top.def --top rtd_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) --black-box rtd_slice \
 	  --out $(@D)/rtd_top_cells.gds > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 	$(PYTHON_EXE) $(TOP_FLOW)/merge_slice.py --top-gds $(@D)/rtd_top_cells.gds --block-gds $(SLICE_GDS) --block rtd_slice \
@@ -117,7 +130,8 @@ $(TOP)/final/rtd_top.gds: $(TOP)/final/rtd_top.def $(SLICE_GDS) $(ROOT)/flow/lib
 BUS_PLAN ?= $(TOP_FLOW)/bus_plan.csv
 top-bus-check: $(TOP)/final/rtd_top.def
 	mkdir -p $(TOP)/bus_check
-	cd $(ROOT) && BUS_CHECK_DB=$(TOP)/final/rtd_top.odb BUS_PLAN=$(BUS_PLAN) BUS_CHECK_REPORT=$(TOP)/bus_check/report.txt \
+	rm -f $(TOP)/bus_check/report.txt
+	cd $(ROOT) && $(TOP_ENV) BUS_CHECK_DB=$(TOP)/final/rtd_top.odb BUS_PLAN=$(BUS_PLAN) BUS_CHECK_REPORT=$(TOP)/bus_check/report.txt \
 	  laypnr -exit $(TOP_FLOW)/bus_check.tcl > $(TOP)/bus_check/bus_check.log 2>&1; status=$$?; \
 	  cat $(TOP)/bus_check/report.txt; grep -h '^bus check:\|ERROR' $(TOP)/bus_check/bus_check.log; exit $$status
 
@@ -150,6 +164,7 @@ top-place: $(TOP)/place/rtd_top.def
 top-congestion: $(TOP)/congestion/cut.txt
 top-cts: $(TOP)/cts/rtd_top.def
 top-route: $(TOP)/route/rtd_top.def
+top-eco: $(TOP)/eco/rtd_top.def
 top-final: $(TOP)/final/rtd_top.def
 top-gds: $(TOP)/final/rtd_top.gds
 
@@ -157,4 +172,4 @@ top-gds: $(TOP)/final/rtd_top.gds
 top-picture: $(TOP)/place/rtd_top.def
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(TOP) openroad -exit -no_init $(TOP_FLOW)/picture.tcl \
 	  > $(TOP)/place/picture.log 2>&1 || { tail -5 $(TOP)/place/picture.log; exit 1; }
-	cp $(TOP)/place/rtd_top.png $(ROOT)/doc/rtd_top_place.png
+	convert $(TOP)/place/rtd_top.png -colors 48 $(ROOT)/doc/rtd_top_place.png
