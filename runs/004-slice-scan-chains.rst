@@ -66,6 +66,33 @@ The tightest place left is in the bank channel of the middle row (73.0, 87.8
 um). After the first detailed route one short remained on M4 at bank 2's pins
 (63.8, 80.6 um), which the second call cleared.
 
+The congestion report after the repair lists 51 gcell edges at or over the
+derated capacity, each by one or two tracks, and each with free tracks left.
+They lie in the bank channels, none in the gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - vertical edges
+     - horizontal edges
+   * - middle bank channel (x 64 to 94, y 73 to 120 um)
+     - 47
+     - 2
+   * - north bank channel
+     -
+     - 1
+   * - south bank channel
+     -
+     - 1
+
+The middle channel is where the north and south pair counts arrive on M3 and
+M5 and are summed, so vertical demand there is highest by design. A placement
+that swelled cells until routes took 90% of the capacity
+(``-routability_target_rc_metric 0.9``) moved the hotspot east (109% at 88.9,
+87.8 um), raised the overflow to 10 tracks before repair and 56 after it, and
+cost 11 ps of setup after the repair, so it was not kept.
+
 Global routing before repair, from the route log::
 
   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
