@@ -52,7 +52,12 @@ for index in top.each_child_cell():
 if empty:
     sys.exit(f"stream: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
 
+# Without timestamps the same DEF always gives the same file, so a stream that is made again
+# leaves the sign-off of the earlier one standing. A partial file never takes the final name.
 output = db.SaveLayoutOptions()
 output.format = "GDS2"
-layout.write(args.out, output)
+output.gds2_write_timestamps = False
+partial = args.out + ".part"
+layout.write(partial, output)
+os.replace(partial, args.out)
 print(f"stream: {args.out} with {layout.cells()} cells, {vias} via cells")
