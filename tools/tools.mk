@@ -115,9 +115,8 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 $(SLICE)/final/rtd_slice.gds: $(SLICE)/final/rtd_slice.def $(ROOT)/flow/lib/stream_gds.py
 	$(PYTHON_EXE) $(ROOT)/flow/lib/stream_gds.py --def $< --top rtd_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box 'fakeram7_*' --out $@.new > $(@D)/stream.log 2>&1 \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box 'fakeram7_*' --out $@ > $(@D)/stream.log 2>&1 \
 	  || { tail -5 $(@D)/stream.log; exit 1; }
-	mv $@.new $@
 	grep -h '^stream:' $(@D)/stream.log
 
 # Views for the top: the abstract and one timing model a corner, each written in a session of
