@@ -7,10 +7,12 @@ module reset_xcheck_tb;
   localparam real CORE_NS = 0.941;
   localparam real AHB_NS = 2.0;
 
-  // edges from the reset pin falling until the logic behind it is reset, and
-  // one more for the output registers
-  localparam int CORE_ENTER = 4;
-  localparam int AHB_ENTER = 2;
+  // A reset has acted once the logic has seen the three reset edges that the
+  // synchronizers guarantee. The core logic sees its reset three edges after
+  // the pin falls, through the north band, station and slice port registers,
+  // and the AHB slave sees its own at once.
+  localparam int CORE_ENTER = 6;
+  localparam int AHB_ENTER = 3;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
