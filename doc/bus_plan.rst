@@ -163,3 +163,46 @@ A row that breaks a rule fails, and so does a row that names a pin or layer
 that does not exist, a slice that is not there or a net without wires. The
 check was seen to fail on ``tests/cases/bus_plan_spoiled.csv``, in which one
 row names the wrong pins, one the wrong layer pair and one a spacing of 20 um.
+
+Routed result
+-------------
+
+The final top of run 015 routes without a violation. Its global route ends
+with 339 gcell edges over 0.75 of their tracks, all with free tracks, and
+none of them over its capacity at the worst cut. Most lie in the north band,
+where the buses run to their lanes (the picture in run 014).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - cut (run 015, global route)
+     - M3 nets
+     - M5 nets (use of free tracks)
+     - M7 nets (use of free tracks)
+   * - above row 0
+     - 123
+     - 611 (52%)
+     - 253 (31%)
+   * - between rows 0 and 1
+     - 31
+     - 472 (40%)
+     - 356 (43%)
+   * - between rows 1 and 2
+     - 64
+     - 332 (28%)
+     - 420 (51%)
+   * - between rows 2 and 3
+     - 28
+     - 316 (27%)
+     - 367 (44%)
+   * - above the south band
+     - 56
+     - 328 (28%)
+     - 188 (23%)
+
+The routed check passes 23 of the 24 buses. Between 97.5% and 99.7% of each
+bus's wire lies on its pair, and every station is in place. The cells bus of
+slice 3 fails the spacing rule on one net, which the router drew 114.1 um long
+between two repeaters that the plan puts at most 100 um apart (110 um with
+the margin).

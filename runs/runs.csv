@@ -16,3 +16,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 005,slice,signoff,86.3,0,8.2,,0,,,"sign-off on the routed layout with port buffers; hold at FF; IR 0.252%"
 005,slice,eco,86.3,0,10.3,,0,,,"sign-off after the ECO: 26 hold buffers, 102 resized"
 005,slice,signoff,86.3,0,10.3,,0,,,"SIGNOFF PASS after the ECO, rebuilt from synthesis with the assertion enable"
+013,top,cts,-14.1,-17.3,1.5,,,,,"slice's final views; trunk and taps; slice registers within 11 ps of the top's mean"
+014,top,route,,,,115,186825,,,"no lanes; detailed routing stopped after five passes, not converging"
+014,top,route,,,,62,0,,,"lanes; records of rows 0 and 1 on M6-M7; pins 24 nm wide"
+015,top,route,-73.7,-3035.5,-49.3,339,0,,,"global-route estimate after repair; overflow in gcell edges over 0.75 of their tracks, none at the worst cut"
+015,top,eco,4.2,0,0.5,,0,,,"flow's own extraction after the routed repair and four hold pads"
+015,top,final,4.2,0,0.5,,0,12671,69911,"flow's own extraction; hold at FF and SS; area is the design area less the slices; cells without taps"
