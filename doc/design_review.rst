@@ -56,21 +56,24 @@ named by their ``+test`` argument, and layout runs by their records in runs/.
      - serious
      - The reduction stays in the column of pair channels, and only the 64
        flags cross west.
-     - slice global route (runs/), with its congestion map
+     - slice global route in run records 004 and 005, with the congestion
+       map of the rows (1.3% of the core over before repair, routed clean)
    * - R6
      - The SRAM view is typical only. A 10% derate gives 240 ps, and the
        access at SS is nearer 327 ps.
      - minor
      - We design with 330 ps, read paths keep 90 ps of timer slack, and SRAM
        figures are marked as estimates.
-     - slice placed run (runs/), SRAM read path slack
+     - run record 003: the read path has +169.7 ps in the timer at placement,
+       about +80 ps against the 330 ps estimate
    * - R7
      - The worst spine cut is above the first row's stations, with about 860
        bits against about 980 tracks of a 56 um spine.
      - moderate
      - The spine is sized at that cut: 880 bits, 60 um, 1,094 tracks of M5
        and M7 at a 0.5 adjustment.
-     - top global route (runs/), bus-plan check on the routed top
+     - run record 014 (worst cut map) and the bus-plan check on the routed
+       top (``make top-bus-check``)
    * - R8
      - A one-cycle ``hresetn`` pulse during a read dropped the request while
        the old acknowledge was still in the synchronizer. Each following read
