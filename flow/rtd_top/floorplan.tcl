@@ -41,6 +41,16 @@ foreach inst [slice_instances] index {0 1 2 3 4 5 6 7} {
 set spine_west $slice_width
 set spine_east $east_x
 
+# The plain channels between the rows of slices may be 10 um wide at most.
+foreach upper [lrange $slice_y 0 end-1] lower [lrange $slice_y 1 end] {
+  if {$upper eq "" || $lower eq "" || $upper < $lower} continue
+  set channel [expr {$upper - $lower - $slice_height}]
+  if {$channel > 10.0} {
+    error [format "floorplan: a channel of %.2f um between rows of slices, over 10 um" $channel]
+  }
+}
+puts [format "floorplan: channels of %.2f um between the rows of slices" $channel_height]
+
 # Rows stay in the bands and the spine only: the halo takes them out of the channels and
 # away from the slice edges, and taps go every 25 um in both wells.
 set slice_halo_x 1.08
