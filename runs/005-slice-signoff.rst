@@ -99,7 +99,9 @@ on the ECO's layout with ``--record``, ended::
   SIGNOFF PASS rtd_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures are those of the third run (setup +86.3 ps, hold +10.3 ps, drop
-0.252%, 55.48 mW), and they stand in ``runs/signoff.csv``.
+0.252%, 55.48 mW), and they stand in ``runs/signoff.csv``. The GDS was then
+streamed again without timestamps, so that a new stream of the same DEF gives
+the same file, and a last run on it passed as well.
 
 Two checks of the new stages were seen to fail on a bad input. The GDS merge,
 given no layout for the SLVT cells, stopped with ``stream: no layout for 40
