@@ -732,7 +732,11 @@ width from the pins, and its read path stays inside its own channel.
      - MY, R0
 
 Positions are the lower left corners at the estimated outline, and follow the
-outline when it is derived again. Each macro has a 1 um keep-out on every edge
+outline when it is derived again. The layout (run record 003) set the core at
+126.954 by 192.24 um, 712 rows of 2,351 sites, which gives 53.1% with the
+measured cells. The rows of macros stand 25.92 um apart, a whole number of
+rows that keeps every SRAM pin on an M4 track, and the band at the pins is
+28.45 um wide. Each macro has a 2 um keep-out on every edge
 that faces standard cells and none on an edge flush with the slice's boundary.
 Every strip of rows beside a macro (band, channel and gaps) is at least 14 um
 wide, so that its rows get well taps.
@@ -809,6 +813,12 @@ is routed over a slice.
    * - aspect
      - 847.7 / 310.3
      - 2.73:1
+
+The layout (run records 012 to 015) set the top at 314.064 by 846.72 um
+(2.70:1): a spine of 60.08 um, a north band of 25.92 um, plain channels of
+2.16 um between rows and a south band of 45.36 um, which the measured FIFO
+area needed. The 10 um channels above were an upper bound, and the slices are
+now placed closer.
 
 The north band holds about 2,600 flops, the AHB slave and its registers among
 them, which with their logic fill about a quarter of its area. Its height is
