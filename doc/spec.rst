@@ -515,8 +515,8 @@ Every exception is listed here with its reason. There are no multicycle paths.
        capture is not timed, because the tester leaves at least one shift
        period after it.
    * - ``scan_in``, ``scan_out`` in func
-     - false paths. With ``scan_en`` at 0 the chains carry no functional
-       data.
+     - 282 ps, the slice hop's share. A false path would leave the first flop
+       of each chain without a constrained endpoint.
 
 Timing budgets
 --------------
@@ -571,7 +571,7 @@ The top's functional budgets come from the requirements.
      - 800 ps
      - 3.0 ns
    * - ``scan_in``, ``scan_out``
-     - false path
+     - 282 ps
      - 3.0 ns
    * - ``scan_en``
      - constant 0
@@ -612,7 +612,7 @@ registers, which stand in the band beside the pins.
      - 282 ps
      - 5.0 ns
    * - ``scan_in``, ``scan_out``
-     - false path
+     - 282 ps
      - 5.0 ns
    * - ``scan_en``
      - constant 0
