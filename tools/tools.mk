@@ -93,18 +93,20 @@ $(SLICE)/final/rtd_slice.def: $(SLICE)/final.key
 	grep -h '^check:\|^final:' $(@D)/final.log
 
 # ECO on the final database with sign-off's parasitics, which must come from a sign-off run on
-# that same database. The final views are then written again from the ECO. Each sign-off run
-# empties its folder, so the parasitics are a prerequisite only while they exist.
+# that same database. The final views are then written again from the ECO. A round runs only
+# when slice-eco asks for it: were the parasitics a prerequisite, every make after a sign-off
+# run would start another round and part the layout from the one signed off.
 ECO_SPEF ?= $(ROOT)/build/signoff/rtd_slice/parasitics
 
-$(SLICE)/eco/rtd_slice.def: $(SLICE)/route/rtd_slice.def $(wildcard $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef) $(SLICE_FLOW)/eco.tcl
+$(SLICE)/eco/rtd_slice.def: $(SLICE)/route/rtd_slice.def $(SLICE_FLOW)/eco.tcl
 	test $(ECO_SPEF)/SS.spef -nt $(SLICE)/final/rtd_slice.def -a $(ECO_SPEF)/SS.spef -nt $(SLICE)/route/rtd_slice.def \
 	  || { echo "eco: sign-off's parasitics are older than the final database: make slice-gds FINAL_FROM=route, sign off, then make slice-eco"; exit 1; }
 	mkdir -p $(@D)
 	$(call run_layout,$(SLICE_FLOW)/eco.tcl,$(@D)/eco.log)
 	grep -h '^check:\|^eco:' $(@D)/eco.log
 
-slice-eco: $(SLICE)/eco/rtd_slice.def
+slice-eco:
+	$(MAKE) -W $(SLICE_FLOW)/eco.tcl $(SLICE)/eco/rtd_slice.def
 	$(MAKE) FINAL_FROM=eco slice-gds slice-views
 
 # GDS: the final DEF with the kit's cell layouts, streamed by KLayout. The SRAM has no layout in
