@@ -99,9 +99,16 @@ on the ECO's layout with ``--record``, ended::
   SIGNOFF PASS rtd_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures are those of the third run (setup +86.3 ps, hold +10.3 ps, drop
-0.252%, 55.48 mW), and they stand in ``runs/signoff.csv``. The GDS was then
-streamed again without timestamps, so that a new stream of the same DEF gives
-the same file, and a last run on it passed as well.
+0.252%, 55.48 mW), and they stand in ``runs/signoff.csv``.
+
+The make rule then still took sign-off's parasitics as a prerequisite of the
+ECO, so the next ``make slice-gds`` ran a second round on that run's
+parasitics. It added 4 hold buffers and resized 22 cells, and the flow's timer
+gave the same slack before and after. The ECO now runs only when
+``slice-eco`` asks for it. The GDS of that layout was streamed without
+timestamps, so that a new stream of the same DEF gives the same file, and a
+last run with ``--record`` passed on it with the same setup, hold and drop,
+wire length 225,278 um and cell area 3,513.5 um².
 
 Two checks of the new stages were seen to fail on a bad input. The GDS merge,
 given no layout for the SLVT cells, stopped with ``stream: no layout for 40
