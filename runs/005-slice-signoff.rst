@@ -118,9 +118,8 @@ read path and 20 ps on every path into an SRAM, to cover the SS estimate of
 the typical view. On the final layout with sign-off's parasitics, timed in the
 flow's own session, the worst read path has 545.1 ps (bank 2, ``rd_out[238]``
 to ``bank_word[238]``), the worst setup into an SRAM 128.2 ps (bank 3,
-``addr_in[3]``), and the worst hold into one 17.9 ps at FF and 105.0 ps at SS (bank 2,
-``wd_in[94]``),
-all estimates.
+``addr_in[3]``), and the worst hold into one 17.9 ps at FF and 105.0 ps at
+SS (bank 2, ``wd_in[94]``), all estimates.
 
 Two checks of the new stages were seen to fail on a bad input. The GDS merge,
 given no layout for the SLVT cells, stopped with ``stream: no layout for 40
