@@ -28,9 +28,10 @@ read_top_constraints
 # the input nearest it on its shortest path that has the setup slack to spare, so that only
 # the short path slows down.
 # A pad adds about 20 ps at the corner where hold is short and costs up to 35 ps of setup at SS.
-# The pads aim 15 ps past the hold check, since sign-off's extraction put these ends up to 13 ps
-# shorter than ours at FF.
-set hold_margin 15.0
+# Paths from the ports aim 15 ps past the hold check, since sign-off's extraction put the cell
+# ports up to 13 ps shorter than ours at FF, and other paths keep the repair's 5 ps.
+set hold_margin 5.0
+set port_hold_margin 15.0
 set setup_guard 10.0
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup 35.0
@@ -40,8 +41,10 @@ set block [ord::get_db_block]
 proc pad_hold_round {} {
   set padded 0
   global_route -start_incremental
-  foreach end [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::hold_margin] {
-    set deficit [expr {$::hold_margin - [get_property $end slack]}]
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -slack_max $::port_hold_margin] {
+    set margin [expr {[get_property [get_property $end startpoint] is_port] ? $::port_hold_margin : $::hold_margin}]
+    if {[get_property $end slack] >= $margin} continue
+    set deficit [expr {$margin - [get_property $end slack]}]
     set pads [expr {min(6, int(ceil($deficit / 20.0)))}]
     set target ""
     foreach point [get_property $end points] {
@@ -76,7 +79,7 @@ proc pad_hold_round {} {
   return $padded
 }
 
-for {set round 1} {$round <= 3 && [llength [find_timing_paths -path_delay min -slack_max $hold_margin]]} {incr round} {
+for {set round 1} {$round <= 3 && [llength [find_timing_paths -path_delay min -slack_max $port_hold_margin]]} {incr round} {
   if {![pad_hold_round]} break
 }
 check_placement -verbose
