@@ -38,16 +38,19 @@ test-early: slice-global top-synth
 model:
 	$(MAKE) -C formal model
 
-# every level from a clean checkout to GDS, the sign-off runs and our own checks;
-# every step runs, and the target fails at the end if any of them failed
+# every level from a clean checkout to GDS, the ECO, the sign-off runs and our
+# own checks; every step runs, and the target fails at the end if any failed.
+# The slice's ECO reads the parasitics of its first sign-off run, and the top
+# needs the slice's passing run on the same GDS.
 signoff:
 	@failed=""; \
-	for step in slice-gds slice-views top-gds; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) slice-gds slice-views || failed="$$failed slice-gds"; \
+	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_slice || true; \
+	$(MAKE) slice-eco || failed="$$failed slice-eco"; \
 	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_slice || failed="$$failed signoff-slice"; \
+	$(MAKE) top-gds || failed="$$failed top-gds"; \
 	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_top || failed="$$failed signoff-top"; \
-	for step in top-flat top-bus-check checks; do \
+	for step in top-flat top-bus-check checks views; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
