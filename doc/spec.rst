@@ -971,6 +971,11 @@ has no slack.
 Status
 ------
 
+The RTL is frozen at commit 6024ea6 (the last change keeps an access captured
+during the AHB reset for two edges at most). A later functional change is made
+as an ECO: a patch under ``eco/`` that make applies to a copy, with a sign-off
+configuration of its own, so that make still rebuilds the frozen design.
+
 The outlines, band heights and SRAM timing above were derived before layout
 and are estimates. Measured figures are kept in the run records, each with the
 run that made it, and figures that rest on the SRAM's typical view stay
