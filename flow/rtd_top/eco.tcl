@@ -16,9 +16,10 @@ puts "eco: routed setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_s
 puts "eco: routed hold worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # The last misses are repaired on extracted wires, in rounds that route and extract again and
-# are taken back where they lose.
+# are taken back where they lose. Sign-off's extraction found setup 19 ps shorter than ours, so
+# the repair aims 20 ps past the setup check.
 file mkdir $build/eco
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin 20 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 extract_parasitics -ext_model_file $rules -for_timing
 read_top_constraints
@@ -28,10 +29,10 @@ read_top_constraints
 # the input nearest it on its shortest path that has the setup slack to spare, so that only
 # the short path slows down.
 # A pad adds about 20 ps at the corner where hold is short and costs up to 35 ps of setup at SS.
-# Paths from the ports aim 15 ps past the hold check, since sign-off's extraction put the cell
-# ports up to 13 ps shorter than ours at FF, and other paths keep the repair's 5 ps.
+# Paths from the ports aim 20 ps past the hold check, since sign-off's extraction put the cell
+# ports up to 13 ps shorter than ours, and the others keep the repair's 5 ps.
 set hold_margin 5.0
-set port_hold_margin 15.0
+set port_hold_margin 20.0
 set setup_guard 10.0
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup 35.0

@@ -34,7 +34,13 @@ place_chain_pins $ends
 # repeaters are built on the final places. Repair buffers within 10 um of a fence may join it.
 set fence_reach 10.0
 remove_buffers
+
+# Every port that switches gets a buffer of its own, and scan_en, which the constraints hold
+# constant, gets a tree like any other net. Repair leaves a constant net's loads on its port
+# otherwise, and sign-off found 0.39 ns of slew at 252 scan enables.
+buffer_ports
 estimate_parasitics -placement
+repair_design -case_ports
 repeat_bus_plan $bus_spacing
 lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
 
