@@ -47,7 +47,7 @@ for it, to see them fail. The spoiled inputs were made by scratch scripts in
      - the placement of run 004 stitched again with bands of 0.001 um
      - ``check: chain 0 hops 28.6 um a flop on average, over 4.0 um``
 
-The equivalence check of ``make slice-eqcheck`` was run once on its netlist
+The slice's equivalence check (the last step of ``make slice-ci``) was run once on its netlist
 with one gate changed (``_24415_``, an AND2 made an OR2, in the address logic
 of bank 0). It ended ``NOT-EQUIVALENT (exit 1)`` and named
 ``g_bank[0].u_bank.u_sram.u_macro.addr_in[5]``. The make rule passes that
