@@ -49,7 +49,7 @@ for it, to see them fail. The spoiled inputs were made by scratch scripts in
 
 The slice's equivalence check (the last step of ``make slice-ci``) was run once on its netlist
 with one gate changed (``_24415_``, an AND2 made an OR2, in the address logic
-of bank 0). It ended ``NOT-EQUIVALENT (exit 1)`` and named
+of bank 0). It reported the two netlists different, with exit status 1, at
 ``g_bank[0].u_bank.u_sram.u_macro.addr_in[5]``. The make rule passes that
 status on, so the target fails.
 
