@@ -41,12 +41,32 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# Every driven net must have its wires from one of the files.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Every net that reaches a load must have its wires from one of the files. Unread inputs
+# (bit 75 of each beat, htrans[0]) and unused adder outputs drive nothing and have none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   error "flat: cannot read the parasitic annotation report:\n$annotation"
 }
-puts "flat: $unannotated drivers without parasitics"
+set channel [open $reports/annotation.txt w]
+puts $channel $annotation
+close $channel
+set unannotated 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    error "flat: no pin or port $name"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unannotated
+  }
+}
+puts "flat: $unannotated of $listed drivers without parasitics reach a load"
 
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.txt
@@ -67,7 +87,7 @@ set result [format "flat: %s %s setup worst %.1f ps total %.1f ps, hold worst %.
 puts $result
 set channel [open $reports/summary.txt w]
 puts $channel $result
-puts $channel "flat: $unannotated drivers without parasitics"
+puts $channel "flat: $unannotated of $listed drivers without parasitics reach a load"
 close $channel
 
 # Setup is judged at the slow corner only, hold at both.
