@@ -95,10 +95,9 @@ proc pin_width {layer} {
   lindex [dict get $::pin_tracks $layer] 2
 }
 
-# Repeaters are spaced a quarter under the plan's spacing. The way from a lane to a station at
-# the spine's edge adds up to 23 um to the last wire of a hop, and the router's detours come on
-# top; at a tenth under, four row-3 hops ran 112 to 128 um.
-set spacing_aim 0.75
+# Repeaters are spaced a tenth under the plan's spacing, which leaves room for the router's
+# detours and the moves into the lanes.
+set spacing_aim 0.9
 
 # Bus lanes span the spine but for a margin at each slice edge, and the bits of a lane stand
 # at least a repeater's width apart.
