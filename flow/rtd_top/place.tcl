@@ -36,11 +36,13 @@ set fence_reach 10.0
 remove_buffers
 
 # Every port that switches gets a buffer of its own, and scan_en, which the constraints hold
-# constant, gets a tree like any other net. Repair leaves a constant net's loads on its port
-# otherwise, and sign-off found 0.39 ns of slew at 252 scan enables.
+# constant, gets a tree like any other net. Under its case analysis the timer sees no slew on
+# it, and repair left 151 scan enables at 0.37 ns, so the tree is repaired without it.
 buffer_ports
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+read_sdc $::env(SDC_FUNC)
 repeat_bus_plan $bus_spacing
 lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
 

@@ -29,7 +29,9 @@ estimate_parasitics -global_routing
 read_top_constraints
 puts "route: global setup worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+read_top_constraints
 repair_timing -setup -hold -hold_margin 5 -skip_cell_moves
 strengthen_bus_repeaters [file join [file dirname [info script]] bus_plan.csv] 20.0
 lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
