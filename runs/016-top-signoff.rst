@@ -1,0 +1,134 @@
+016 top: sign-off, flat timing and the routed bus plan
+=====================================================
+
+The top was signed off with ``signoff run signoff/rtd_top.toml -j 4 --record
+--out build/signoff/rtd_top`` on the final database of the flow as committed
+after run 015, with the ports buffered and the ECO aiming 20 ps past setup
+(flow figures: setup +14.2 ps, hold +5.2 ps). The slice's own whole run had
+passed on the same slice GDS before it. A timing-only run on run 015's final
+database (``--only parasitics,slack,clocks,electrical,...``) came first and
+decided three changes to the flow.
+
+Timing-only run on run 015
+--------------------------
+
+::
+
+  fail setup/func/SS: -0.014551 ns, g_spine[0].u_out_station.out_valid$_DFF_P_/QN to
+       g_spine[0].u_south.u_fifo.stored[2]$_DFF_P_/D; 6 of 40438 endpoints miss
+  fail hold/func/FF: -0.012675 ns, cell_valid[6] to g_spine[6].u_north.credits[3]$_DFF_P_/D;
+       9 of 40364 endpoints miss
+  fail slew/func/SS: 252 pins over; worst ...g_entry[22].u_entry.value[12]$_DFF_P_/SE 0.3915 ns
+  fail port_buffers: 74 ports meet logic with no buffer or pad between
+
+Sign-off's extraction found setup about 19 ps and hold about 13 ps shorter
+than the flow's own, on the same paths. The ECO now aims 20 ps past setup and
+20 ps past hold on paths from the ports. The placement's removal of the
+synthesis buffers had also taken the port buffers, so every switching port
+gets one again (``buffer_ports``). The scan enable's tree was left to repair,
+which sees no slew on a net under case analysis.
+
+Whole run
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - check
+     - result
+     - figure and cause
+   * - slack
+     - pass
+     - 42 of 42 items, setup and hold in both modes at SS, TT and FF
+   * - electrical
+     - fail
+     - 151 scan enables at up to 0.370 ns against 0.32 at SS; the flow
+       repaired the scan enable's tree under its case analysis
+   * - structure
+     - fail
+     - 9 unread inputs with no ``[[allow]]``: bit 75 of each slice's beat,
+       reserved by the interface, and ``htrans[0]``
+   * - crossings
+     - fail
+     - 80 crossings with no ``[[crossing]]`` entry: the two reset
+       synchronizers, the request and acknowledge synchronizers and the held
+       access and read words of the register handshake
+   * - lvs, placement, grid, parasitics, corners
+     - pass
+     -
+   * - equiv, rtl, gatesim, bench, coverage, mutants, design, size, lock
+     - pass
+     -
+
+The slack items pass at sign-off while the flat run below misses, because
+the slices are timed here by their Liberty views, against the top's own
+registers only.
+
+Flat timing
+-----------
+
+``make top-flat`` read both levels' sign-off netlists and parasitics, linked
+the top with the eight slices and timed every mode at SS and FF in sta. On
+run 015's database (the timing-only run's files) and the slice's passing run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - boundary paths, worst setup / hold (ps)
+   * - func SS
+     - -17.4
+     - -822.0
+     - -1.2
+     - 35.9 / 95.0
+   * - func FF
+     - 202.1
+     - 0
+     - -1.5
+     - not taken / 34.2
+   * - shift SS
+     - 673.0
+     - 0
+     - -1.2
+     -
+   * - shift FF
+     - 814.3
+     - 0
+     - -1.5
+     -
+
+Every path across a slice's edge meets setup and hold with 34 ps or more.
+The misses are the north band's cell ports (the port registers and the credit
+counters) and the scan inputs of a few of its registers. Flat, the port budgets
+count from the mean clock arrival over the slices' registers too, so the
+reference register differs from the hierarchical run's. The script also
+counted 27 drivers without parasitics, all of unread inputs and unused adder
+outputs, and now counts only drivers that reach a load. It was seen to fail
+on a slice folder without parasitics (``flat: no .../parasitics/SS.spef``).
+
+Routed bus plan
+---------------
+
+``make top-bus-check`` on the signed-off database::
+
+  cells        3 M4-M5     935     99.7%       128.1  FAIL: net net67767 runs 128.1 um between repeaters, over 100 um
+  records      3 M4-M5     573     99.0%       111.8  FAIL: net net80198 runs 111.8 um between repeaters, over 100 um
+  cells        7 M4-M5     854     99.7%       127.8  FAIL: net net68000 runs 127.8 um between repeaters, over 100 um
+  records      7 M4-M5     592     99.0%       112.2  FAIL: net net86035 runs 112.2 um between repeaters, over 100 um
+  bus check: 20 of 24 buses match the plan
+
+Every bus keeps its stations and 97.4% to 99.7% of its wire on its layer
+pair. Four row-3 buses each have one wire over the spacing: from the last
+repeater in the lane to the station beside the slice, 104 um down and 23 um
+across. A repeater of those hops was taken out by the setup repair. Repairs
+that keep every buffer (``-skip_buffer_removal``) left setup 100 ps short at
+the final database, and a spacing a quarter under the plan cured none of the
+four, so the flow keeps the repair as it was. On
+``tests/cases/bus_plan_spoiled.csv`` the check failed its three spoiled rows:
+the wrong pins (no station register), the wrong layer pair (0.4% of the wire
+on M2-M3) and a spacing of 20 um.
