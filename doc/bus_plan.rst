@@ -167,8 +167,8 @@ row names the wrong pins, one the wrong layer pair and one a spacing of 20 um.
 Routed result
 -------------
 
-The final top of run 015 routes without a violation. Its global route ends
-with 339 gcell edges over 0.75 of their tracks, all with free tracks, and
+The signed-off top of run 016 routes without a violation. Its global route
+ends with 210 gcell edges over 0.75 of their tracks, all with free tracks, and
 none of them over its capacity at the worst cut. Most lie in the north band,
 where the buses run to their lanes (the picture in run 014).
 
@@ -176,33 +176,34 @@ where the buses run to their lanes (the picture in run 014).
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - cut (run 015, global route)
+   * - cut (run 016, global route)
      - M3 nets
      - M5 nets (use of free tracks)
      - M7 nets (use of free tracks)
    * - above row 0
-     - 123
-     - 611 (52%)
-     - 253 (31%)
+     - 112
+     - 607 (51%)
+     - 249 (30%)
    * - between rows 0 and 1
-     - 31
-     - 472 (40%)
-     - 356 (43%)
+     - 37
+     - 473 (40%)
+     - 358 (43%)
    * - between rows 1 and 2
-     - 64
-     - 332 (28%)
-     - 420 (51%)
+     - 37
+     - 324 (27%)
+     - 423 (51%)
    * - between rows 2 and 3
-     - 28
-     - 316 (27%)
-     - 367 (44%)
+     - 34
+     - 322 (27%)
+     - 359 (43%)
    * - above the south band
-     - 56
-     - 328 (28%)
-     - 188 (23%)
+     - 228
+     - 388 (33%)
+     - 212 (26%)
 
-The routed check passes 23 of the 24 buses. Between 97.5% and 99.7% of each
-bus's wire lies on its pair, and every station is in place. The cells bus of
-slice 3 fails the spacing rule on one net, which the router drew 114.1 um long
-between two repeaters that the plan puts at most 100 um apart (110 um with
-the margin).
+The routed check passes 20 of the 24 buses. Between 97.4% and 99.7% of each
+bus's wire lies on its pair, and every station is in place. The cells and
+record buses of slices 3 and 7 each have one wire of 112 to 128 um, over the
+plan's 100 um and the check's margin of 10%. In the cells buses it is the
+last wire, from the lane down to the station beside the slice, where the
+setup repair took out a repeater.
