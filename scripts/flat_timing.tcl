@@ -54,14 +54,13 @@ set unannotated 0
 foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
-    set driver [get_ports -quiet $name]
-  }
-  if {![llength $driver]} {
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
     error "flat: no pin or port $name"
   }
-  set net [get_nets -quiet -of_objects $driver]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr unannotated
   }
