@@ -61,16 +61,20 @@ Whole run
      - pass
      -
 
-The slack items pass at sign-off while the flat run below misses, because
-the slices are timed here by their Liberty views, against the top's own
-registers only.
+The slack items pass at sign-off while the flat run below misses on six
+ends, because the slices are timed here by their Liberty views, and the port
+budgets count from the top's own registers only.
 
 Flat timing
 -----------
 
 ``make top-flat`` read both levels' sign-off netlists and parasitics, linked
-the top with the eight slices and timed every mode at SS and FF in sta. On
-run 015's database (the timing-only run's files) and the slice's passing run:
+the top with the eight slices and timed every mode at SS and FF in sta. The
+first run, on run 015's database (the timing-only run's files), missed setup
+by 17.4 ps (822 ps in all) on the north band's cell ports and counted 27
+drivers without parasitics, all of unread inputs and unused adder outputs.
+The script now counts only drivers that reach a load. On the signed-off
+database and the slice's passing run:
 
 .. list-table::
    :header-rows: 1
@@ -80,36 +84,40 @@ run 015's database (the timing-only run's files) and the slice's passing run:
      - setup WNS (ps)
      - setup TNS (ps)
      - hold WNS (ps)
-     - boundary paths, worst setup / hold (ps)
+     - across a slice's edge, worst setup / hold (ps)
    * - func SS
-     - -17.4
-     - -822.0
-     - -1.2
-     - 35.9 / 95.0
+     - -9.6
+     - -21.4
+     - 9.8
+     - 91.7 / 107.2
    * - func FF
-     - 202.1
+     - 199.5
      - 0
-     - -1.5
-     - not taken / 34.2
+     - 5.1
+     - not judged / 37.6
    * - shift SS
-     - 673.0
+     - 649.0
      - 0
-     - -1.2
-     -
+     - 9.8
+     - not judged / 107.2
    * - shift FF
-     - 814.3
+     - 799.8
      - 0
-     - -1.5
-     -
+     - 5.1
+     - not judged / 37.6
 
-Every path across a slice's edge meets setup and hold with 34 ps or more.
-The misses are the north band's cell ports (the port registers and the credit
-counters) and the scan inputs of a few of its registers. Flat, the port budgets
-count from the mean clock arrival over the slices' registers too, so the
-reference register differs from the hierarchical run's. The script also
-counted 27 drivers without parasitics, all of unread inputs and unused adder
-outputs, and now counts only drivers that reach a load. It was seen to fail
-on a slice folder without parasitics (``flat: no .../parasitics/SS.spef``).
+Every path across a slice's edge meets setup and hold by 37 ps or more, and
+every driver that reaches a load has its parasitics. The six misses are credit
+counters of the north band, fed from ``cell_valid``::
+
+  g_spine[5].u_north.credits[3]$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1500.4 1510.0   -9.6 (VIOLATED)
+  g_spine[0].u_north.credits[3]$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1503.7 1508.2   -4.5 (VIOLATED)
+
+Flat, a port budget counts from the mean clock arrival over the slices'
+registers as well as the top's, so the reference register is not the
+hierarchical run's, and these paths, which pass there, lose up to 10 ps. The
+script was seen to fail on a slice folder without parasitics
+(``flat: no .../parasitics/SS.spef``).
 
 Routed bus plan
 ---------------
