@@ -31,20 +31,30 @@ which sees no slew on a net under case analysis.
 Whole run
 ---------
 
+::
+
+  SIGNOFF FAIL rtd_top (not signed off): 26 passed; failed: structure, crossings, electrical
+  figures: ... setup_slack_ns=0.021442 hold_slack_ns=0.003652 ... power_mw=482.23 ...
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 20 12 68
 
    * - check
      - result
      - figure and cause
    * - slack
      - pass
-     - 42 of 42 items, setup and hold in both modes at SS, TT and FF
+     - 42 of 42 items: setup +21.4 ps and hold +3.7 ps, both modes at SS, TT
+       and FF
+   * - clocks
+     - pass
+     - mean arrival at the top's registers 635 ps at SS, skew 55.8 ps, port
+       skew 36.9 ps, clock slew 34 ps
    * - electrical
      - fail
-     - 151 scan enables at up to 0.370 ns against 0.32 at SS; the flow
-       repaired the scan enable's tree under its case analysis
+     - 151 scan enables at up to 0.370 ns against 0.32 at SS in both modes;
+       the flow repaired the scan enable's tree under its case analysis
    * - structure
      - fail
      - 9 unread inputs with no ``[[allow]]``: bit 75 of each slice's beat,
@@ -52,18 +62,35 @@ Whole run
    * - crossings
      - fail
      - 80 crossings with no ``[[crossing]]`` entry: the two reset
-       synchronizers, the request and acknowledge synchronizers and the held
-       access and read words of the register handshake
-   * - lvs, placement, grid, parasitics, corners
+       synchronizers, the request, acknowledge and running synchronizers,
+       and the held access and read words of the register handshake
+   * - ir
      - pass
-     -
-   * - equiv, rtl, gatesim, bench, coverage, mutants, design, size, lock
+     - 1.99% static drop (13.9 mV) against the top's 2%, fed at the M9 pins
+   * - power
      - pass
-     -
+     - 482 mW on the workload, 444 mW of it the eight slices' own runs
+   * - drc
+     - pass
+     - no marker outside the 15 rules that stock blocks break too (356,658
+       there), on 544 of the die's 2,720 windows
+   * - lvs, routing, grid, placement, macros, levels
+     - pass
+     - 67,717 placed cells, 12,360 um² of cells, 78.2% utilization with the
+       slices, 1.16 m of signal wire, no router violation
+   * - equiv, rtl, gatesim, bench, coverage, mutants, design, size, sdc,
+       constrained, exceptions, corners, parasitics, goals, lock
+     - pass
+     - 36,244 cells synthesized; latency 11 cycles, spread 0, 0.5 updates a
+       cycle
 
-The slack items pass at sign-off while the flat run below misses on six
-ends, because the slices are timed here by their Liberty views, and the port
-budgets count from the top's own registers only.
+The structure and crossings items ask for entries in the sign-off
+configuration, which the flow cannot give. A timing-only run on the next
+final database, with the scan enable's tree repaired without its case
+analysis (``--only parasitics,slack,electrical`` on a scratch copy of the
+configuration), passed electrical with setup +23.9 ps, and missed hold by
+2.4 ps at one cell port at FF (``cell_data[355]`` to a port register of slice
+4). That database was not signed off whole.
 
 Flat timing
 -----------

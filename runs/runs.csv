@@ -22,3 +22,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,top,route,-73.7,-3035.5,-49.3,339,0,,,"global-route estimate after repair; overflow in gcell edges over 0.75 of their tracks, none at the worst cut"
 015,top,eco,4.2,0,0.5,,0,,,"flow's own extraction after the routed repair and four hold pads"
 015,top,final,4.2,0,0.5,,0,12671,69911,"flow's own extraction; hold at FF and SS; area is the design area less the slices; cells without taps"
+016,top,signoff,21.4,0,3.7,,0,12360,67717,"SIGNOFF FAIL: structure, crossings and electrical (151 scan enables over the slew limit); IR 1.99%; flat func SS -9.6 ps"
+016,top,signoff,23.9,0,-2.4,,,,,"next final, scan enable repaired without case analysis; parasitics, slack and electrical only; electrical passes"
