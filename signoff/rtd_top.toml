@@ -45,3 +45,48 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Bit 75 of a cell beat is reserved and ignored by every slice, and the slave tells SEQ from
+# NONSEQ by nothing but htrans[1], since every access is a single transfer.
+[[allow]]
+what = "unread_input"
+names = ["cell_data[75]", "cell_data[151]", "cell_data[227]", "cell_data[303]", "cell_data[379]", "cell_data[455]", "cell_data[531]", "cell_data[607]"]
+reason = "bit 75 of each slice's cell beat is reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ and NONSEQ are served alike, so only htrans[1] is read"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.chain"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released by its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset_sync.chain"]
+modes = ["func"]
+reason = "AHB reset pin, asserted at once and released by its own three-stage synchronizer"
+
+# register handshake between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_regs.acknowledge", "u_regs.running"]
+reason = "four-phase request and acknowledge, and the core side's running flag, each a level through rtd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_held.value"]
+to = ["u_regs.u_access.value"]
+reason = "held access word, loaded before the request rises and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_read.value"]
+to = ["u_ahb.u_read.value"]
+reason = "read word, loaded before the acknowledge rises and taken on the synchronized acknowledge"
