@@ -30,7 +30,7 @@ top_key = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sed 's| /.*/| |' |
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE top-synth top-floorplan top-place top-congestion top-picture top-cts top-route top-eco top-final top-gds \
-	top-bus-check top-flat
+	top-bus-check top-flat top-views top-picture-routed
 FORCE:
 
 # synthesis
@@ -126,6 +126,25 @@ $(TOP)/final/rtd_top.gds: $(TOP)/gds.key
 	mv $@.new $@
 	grep -h '^stream:\|^merge:' $(@D)/stream.log
 
+# Views for the chip: the abstract and one timing model a corner, each written in a session of
+# its own with the slice's model of that corner, from the functional constraints without their
+# driving cells.
+TOP_VIEW_CORNERS := SS TT FF
+
+$(TOP)/views/rtd_top.views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/views/rtd_top_%.lib: $(TOP)/final/rtd_top.def $(TOP)/views/rtd_top.views.sdc $(TOP_FLOW)/views.tcl
+	cd $(ROOT) && $(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP)/views/rtd_top.views.sdc \
+	  VIEW_SLICE_LIB=$(ROOT)/build/rtd_slice/views/rtd_slice_$*.lib \
+	  laypnr -exit $(TOP_FLOW)/views.tcl > $(TOP)/views/$*.log 2>&1 || { grep -h 'ERROR\|^Error' $(TOP)/views/$*.log | tail -20; exit 1; }
+	grep -h '^views:' $(TOP)/views/$*.log
+
+$(TOP)/views/rtd_top.lef: $(TOP)/views/rtd_top_SS.lib
+
+top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/rtd_top_$(corner).lib) $(TOP)/views/rtd_top.lef
+
 # The routed top against the bus plan. BUS_PLAN names another plan, to see the check fail.
 BUS_PLAN ?= $(TOP_FLOW)/bus_plan.csv
 top-bus-check: $(TOP)/final/rtd_top.def
@@ -170,6 +189,11 @@ top-gds: $(TOP)/final/rtd_top.gds
 
 # Pictures come from OpenROAD itself, since the layout tool draws none. The documents keep a copy.
 top-picture: $(TOP)/place/rtd_top.def
-	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(TOP) openroad -exit -no_init $(TOP_FLOW)/picture.tcl \
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(TOP) PICTURE_STAGE=place openroad -exit -no_init $(TOP_FLOW)/picture.tcl \
 	  > $(TOP)/place/picture.log 2>&1 || { tail -5 $(TOP)/place/picture.log; exit 1; }
 	convert $(TOP)/place/rtd_top.png -colors 48 $(ROOT)/doc/rtd_top_place.png
+
+top-picture-routed: $(TOP)/final/rtd_top.def
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(TOP) PICTURE_STAGE=final openroad -exit -no_init $(TOP_FLOW)/picture.tcl \
+	  > $(TOP)/final/picture.log 2>&1 || { tail -5 $(TOP)/final/picture.log; exit 1; }
+	convert $(TOP)/final/rtd_top.png -resize 50% -colors 64 $(ROOT)/doc/rtd_top_routed.png
