@@ -48,7 +48,7 @@ signoff:
 	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_slice || true; \
 	$(MAKE) slice-eco || failed="$$failed slice-eco"; \
 	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_slice || failed="$$failed signoff-slice"; \
-	$(MAKE) top-gds || failed="$$failed top-gds"; \
+	$(MAKE) top-gds top-views || failed="$$failed top-gds"; \
 	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_top || failed="$$failed signoff-top"; \
 	for step in top-flat top-bus-check checks views; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
