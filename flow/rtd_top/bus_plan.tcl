@@ -191,3 +191,50 @@ proc strengthen_bus_repeaters {file min_wire} {
   }
   puts "bus plan: $strengthened repeaters made BUFx4 again"
 }
+
+# Setup repair can take out a repeater next to a station, and the lanes move the rest, which
+# left a few hop wires 112 to 128 um long on buses planned at 100. A hop net whose pins span
+# more than the aimed spacing gets a repeater halfway between its driver and its loads, and the
+# two halves are looked at again. Scan inputs stay on the first half, since they are not part
+# of the bus.
+proc split_long_bus_hops {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set slices [slice_instances]
+  set added 0
+  foreach row [read_bus_plan $file] {
+    set limit [expr {$::spacing_aim * [dict get $row repeater_um]}]
+    set cell BUFx4_ASAP7_75t_R
+    set queue [bus_nets [lindex $slices [dict get $row slice]] [dict get $row slice_pins]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      lassign [[signal_pin $driver output] getAvgXY] found x_from y_from
+      set loads {}
+      set load_iterms {}
+      set x_sum 0.0
+      set y_sum 0.0
+      set span 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend load_iterms $iterm
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        set span [expr {max($span, (abs($x - $x_from) + abs($y - $y_from)) / double($dbu))}]
+      }
+      if {![llength $loads] || $span <= $limit} continue
+      set x [expr {($x_from + $x_sum / [llength $loads]) / 2.0 / $dbu}]
+      set y [expr {($y_from + $y_sum / [llength $loads]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+        -buffer_name bus_repeater -net_name bus_repeater
+      set output [[lindex $load_iterms 0] getNet]
+      lappend queue [[signal_pin [net_driver $output] input] getNet] $output
+      incr added
+    }
+  }
+  puts "bus plan: $added repeaters added on hops over their spacing"
+}

@@ -35,6 +35,8 @@ read_top_constraints
 repair_timing -setup -hold -hold_margin 5 -skip_cell_moves
 strengthen_bus_repeaters [file join [file dirname [info script]] bus_plan.csv] 20.0
 lay_bus_lanes [file join [file dirname [info script]] bus_plan.csv]
+split_long_bus_hops [file join [file dirname [info script]] bus_plan.csv]
+apply_bus_plan [file join [file dirname [info script]] bus_plan.csv]
 detailed_placement
 global_connect
 global_route -start_incremental
