@@ -29,21 +29,30 @@ read_top_constraints
 # the input nearest it on its shortest path that has the setup slack to spare, so that only
 # the short path slows down.
 # A pad adds about 20 ps at the corner where hold is short and costs up to 35 ps of setup at SS.
-# Paths from the ports aim 20 ps past the hold check, since sign-off's extraction put the cell
+# Paths from the ports aim 25 ps past the hold check, since sign-off's extraction put the cell
 # ports up to 13 ps shorter than ours, and the others keep the repair's 5 ps.
 set hold_margin 5.0
-set port_hold_margin 20.0
+set port_hold_margin 25.0
 set setup_guard 10.0
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup 35.0
 set block [ord::get_db_block]
 
-# A round pads every end that misses hold, then routes the new wires and extracts again.
+# A round pads every end that misses hold, then routes the new wires and extracts again. The
+# port paths are asked for on their own, since the scan paths of the 19,000 registers fill any
+# list of the worst ends at the port margin and left a cell port 2 ps short at sign-off.
 proc pad_hold_round {} {
   set padded 0
   global_route -start_incremental
-  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -slack_max $::port_hold_margin] {
-    set margin [expr {[get_property [get_property $end startpoint] is_port] ? $::port_hold_margin : $::hold_margin}]
+  set port_ends [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 5000 -slack_max $::port_hold_margin]
+  set seen {}
+  foreach end $port_ends {
+    dict set seen [get_full_name [get_property $end endpoint]] 1
+  }
+  foreach end [concat $port_ends [find_timing_paths -path_delay min -group_path_count 5000 -slack_max $::hold_margin]] {
+    set port [get_property [get_property $end startpoint] is_port]
+    if {!$port && [dict exists $seen [get_full_name [get_property $end endpoint]]]} continue
+    set margin [expr {$port ? $::port_hold_margin : $::hold_margin}]
     if {[get_property $end slack] >= $margin} continue
     set deficit [expr {$margin - [get_property $end slack]}]
     set pads [expr {min(6, int(ceil($deficit / 20.0)))}]
