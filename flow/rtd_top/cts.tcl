@@ -189,7 +189,12 @@ proc slice_lead {slice mean} {
 
 # The builder leaves the slices of the inner rows early, since their taps are nearer the
 # pin. A chain of buffers at such a slice's clock pin brings its registers to the mean of the
-# top's, within half a buffer.
+# top's, within half a buffer. This estimate puts the trees below the taps too slow against the
+# chains: on the routed and extracted top, slices balanced here came 48 ps after the top's mean
+# behind a chain, and flat timing of the slice's own tree added about 20 ps. Those slices then
+# sat up to 50 ps from their stations and made the flat mean late for the port budgets, so each
+# slice is aimed 55 ps ahead of the mean here.
+set slice_lead_aim 55.0
 set delay_cell BUFx4_ASAP7_75t_R
 set mean [mean_register_arrival]
 foreach slice $slices {
@@ -198,7 +203,7 @@ foreach slice $slices {
   set x [expr {double($x) / $dbu + ($x > $spine_x * $dbu ? -2.0 : 2.0)}]
   set y [expr {double($y) / $dbu}]
   set added {}
-  while {[slice_lead $slice $mean] > 10.0} {
+  while {[slice_lead $slice $mean] > $slice_lead_aim + 10.0} {
     lappend added [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$slice getName]/core_clk] \
       -location [list $x $y] -buffer_name "clock_delay_[$slice getName]" -net_name "clock_delay_[$slice getName]"]
     estimate_parasitics -placement
@@ -211,7 +216,7 @@ foreach slice $slices {
     foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
       replace_cell $tuned $cell
       estimate_parasitics -placement
-      set lead [expr {abs([slice_lead $slice $mean])}]
+      set lead [expr {abs([slice_lead $slice $mean] - $slice_lead_aim)}]
       if {![llength $best] || $lead < [lindex $best 1]} {
         set best [list $cell $lead]
       }
