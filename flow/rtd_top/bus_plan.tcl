@@ -192,18 +192,34 @@ proc strengthen_bus_repeaters {file min_wire} {
   puts "bus plan: $strengthened repeaters made BUFx4 again"
 }
 
+# Routed length of a net, vias left out, in microns
+proc routed_length {net} {
+  set wire [$net getWire]
+  set length 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    incr length [expr {max([$shape getDX], [$shape getDY])}]
+  }
+  expr {double($length) / [[ord::get_db_block] getDefUnits]}
+}
+
 # Setup repair can take out a repeater next to a station, and the lanes move the rest, which
-# left a few hop wires 112 to 128 um long on buses planned at 100. A hop net whose pins span
-# more than the aimed spacing gets a repeater halfway between its driver and its loads, and the
-# two halves are looked at again. Scan inputs stay on the first half, since they are not part
-# of the bus.
+# left a few hop wires 112 to 128 um long on buses planned at 100. A hop net that runs longer
+# than its bus's spacing gets a repeater halfway between its driver and its loads, and the two
+# halves are looked at again. Before routing, a net's length is its pins' span against the aimed
+# spacing. Once routed, it is its wire against the spacing itself, since detours in the spine
+# made some wires 60% longer than their span, and a split net loses its wire for the router to
+# lay again. Scan inputs stay on the first half, since they are not part of the bus.
 proc split_long_bus_hops {file} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set slices [slice_instances]
   set added 0
   foreach row [read_bus_plan $file] {
-    set limit [expr {$::spacing_aim * [dict get $row repeater_um]}]
+    set spacing [dict get $row repeater_um]
     set cell BUFx4_ASAP7_75t_R
     set queue [bus_nets [lindex $slices [dict get $row slice]] [dict get $row slice_pins]]
     while {[llength $queue]} {
@@ -226,7 +242,12 @@ proc split_long_bus_hops {file} {
         set y_sum [expr {$y_sum + $y}]
         set span [expr {max($span, (abs($x - $x_from) + abs($y - $y_from)) / double($dbu))}]
       }
-      if {![llength $loads] || $span <= $limit} continue
+      if {![llength $loads]} continue
+      set routed [expr {[$net getWire] ne "NULL"}]
+      if {$routed ? [routed_length $net] <= $spacing : $span <= $::spacing_aim * $spacing} continue
+      if {$routed} {
+        odb::dbWire_destroy [$net getWire]
+      }
       set x [expr {($x_from + $x_sum / [llength $loads]) / 2.0 / $dbu}]
       set y [expr {($y_from + $y_sum / [llength $loads]) / 2.0 / $dbu}]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \

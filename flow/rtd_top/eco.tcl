@@ -7,7 +7,8 @@ read_top_corners
 read_db $build/route/$design.odb
 set_top_wires
 set_routing_layers -signal M2-M7 -clock M2-M7
-apply_bus_plan [file join [file dirname [info script]] bus_plan.csv]
+set bus_plan [file join [file dirname [info script]] bus_plan.csv]
+apply_bus_plan $bus_plan
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
@@ -38,12 +39,15 @@ set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup 35.0
 set block [ord::get_db_block]
 
-# A round pads every end that misses hold, then routes the new wires and extracts again. The
-# port paths are asked for on their own, since the scan paths of the 19,000 registers fill any
-# list of the worst ends at the port margin and left a cell port 2 ps short at sign-off.
+# A round gives a repeater to each bus hop that the repair left too long, pads every end that
+# misses hold, then routes the new wires and extracts again. The port paths are asked for on
+# their own, since the scan paths of the 19,000 registers fill any list of the worst ends at the
+# port margin and left a cell port 2 ps short at sign-off.
 proc pad_hold_round {} {
   set padded 0
   global_route -start_incremental
+  split_long_bus_hops $::bus_plan
+  apply_bus_plan $::bus_plan
   set port_ends [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 5000 -slack_max $::port_hold_margin]
   set seen {}
   foreach end $port_ends {
