@@ -54,6 +54,14 @@ pair, as a routing preference that new buffers inherit. The flow then inserts
 repeaters in two passes, the wider spacing first, holding the buses that are
 done, and uses no buffer weaker than BUFx4 for them.
 
+The setup repairs after the clock tree and at global route may take out a
+repeater, and the lanes move the rest. After the repair at global route, a hop
+net whose pins span more than 0.9 times the spacing therefore gets a repeater
+halfway between its driver and its loads. The ECO does the same on the routed
+wires, where a hop net longer than the spacing itself gets a repeater and is
+routed again, since detours in the spine made some wires 60% longer than the
+span of their pins.
+
 Lanes
 -----
 
