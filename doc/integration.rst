@@ -104,40 +104,48 @@ at 1, and leaves the SRAM contents untouched.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None has been produced
-yet.
+``make views`` gathers the views of both levels into ``build/handoff``, with a
+checksum file, once the flows and sign-off runs have made them, and refuses a
+view older than its level's final layout. ``make signoff`` makes them all from
+a clean checkout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 24 40 36
 
    * - view
-     - levels
-     - status
+     - source
+     - note
    * - GDS
-     - ``rtd_top`` with slices merged, ``rtd_slice``
-     - not yet produced
+     - final layout, the top with the eight slices merged
+     - kit cells streamed from their own GDS
    * - LEF
-     - ``rtd_top``, ``rtd_slice``
-     - not yet produced
-   * - Liberty, SS and FF
-     - ``rtd_top``, ``rtd_slice``
-     - not yet produced
+     - abstract of the final layout
+     - every routing layer of the block is closed but for its pins: M1 to M5
+       over a slice, M1 to M7 over the top. The top's supplies are its M9
+       straps.
+   * - Liberty, SS, TT and FF
+     - timing model of the final layout, one corner a session
+     - written from the functional constraints without their driving cells
    * - netlist
-     - ``rtd_top``, ``rtd_slice``
-     - not yet produced
-   * - SPEF
-     - ``rtd_top``, ``rtd_slice``
-     - not yet produced
+     - final layout
+     - with the tap cells, without fill or decap cells
+   * - SPEF, SS, TT and FF
+     - sign-off's extraction
+     - one set of RC rules serves every corner
    * - SDC, func and shift
-     - ``rtd_top``, ``rtd_slice``
-     - not yet produced
+     - ``constraints/``
+     - the specification's budgets, in ps and fF
    * - bus plan
-     - ``rtd_top``
-     - not yet produced
+     - ``flow/rtd_top/bus_plan.csv``
+     - described in the Trapani-RTD bus plan
    * - slice port budgets
-     - ``rtd_slice``
-     - in the specification (Timing budgets, Slice ports)
+     - ``constraints/rtd_slice.func.sdc``
+     - derived in the specification (Timing budgets, Slice ports)
+
+The top's timing model leaves out the path exceptions of the register
+handshake between ``hclk`` and ``core_clk``, which only makes its arcs
+tighter.
 
 Timing figures that rest on the SRAM's typical-only view, and every view made
 from them, are estimates.

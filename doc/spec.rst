@@ -467,8 +467,12 @@ The ``core_clk`` pin is on the west edge at mid-height, beside the plain
 channel between rows 1 and 2. A trunk runs from it to the spine's center and
 then north and south along the spine, and taps it at each row for the two
 slice clock pins (at the middle of their spine edges) and that row's stations.
-The top balances every station and band register to the mean arrival at the
-slices' port registers, which the slice's timing view gives.
+The slices hang on their row's tap, those of the inner rows behind a short
+chain of delay buffers. The clock tree step sizes each chain from the slice's
+timing view, so that the slice's registers come 55 ps ahead of the mean
+arrival at the top's registers in the placement estimate. That estimate puts
+the trees below the taps too slow, and once routed and extracted every slice's
+port registers come at most 37 ps after its stations at SS (run record 017).
 
 Inside a slice the tree runs from the clock pin to the band, the banks and the
 pair channels. The SRAM clock pins are tapped about 40 ps ahead of their bank
