@@ -175,43 +175,43 @@ row names the wrong pins, one the wrong layer pair and one a spacing of 20 um.
 Routed result
 -------------
 
-The signed-off top of run 016 routes without a violation. Its global route
-ends with 210 gcell edges over 0.75 of their tracks, all with free tracks, and
-none of them over its capacity at the worst cut. Most lie in the north band,
-where the buses run to their lanes (the picture in run 014).
+The top of run 017 routes without a violation. Its global route ends with
+147 gcell edges over 0.75 of their tracks, all with free tracks, and none of
+them over its capacity at the worst cut. Most lie in the north band, where the
+buses run to their lanes (the picture in run 014).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - cut (run 016, global route)
+   * - cut (run 017, global route)
      - M3 nets
      - M5 nets (use of free tracks)
      - M7 nets (use of free tracks)
    * - above row 0
      - 112
-     - 607 (51%)
-     - 249 (30%)
+     - 610 (51%)
+     - 250 (30%)
    * - between rows 0 and 1
-     - 37
+     - 39
      - 473 (40%)
-     - 358 (43%)
+     - 355 (43%)
    * - between rows 1 and 2
-     - 37
-     - 324 (27%)
-     - 423 (51%)
+     - 40
+     - 320 (27%)
+     - 424 (51%)
    * - between rows 2 and 3
-     - 34
-     - 322 (27%)
+     - 32
+     - 320 (27%)
      - 359 (43%)
    * - above the south band
-     - 228
-     - 388 (33%)
-     - 212 (26%)
+     - 211
+     - 400 (34%)
+     - 217 (26%)
 
-The routed check passes 20 of the 24 buses. Between 97.4% and 99.7% of each
-bus's wire lies on its pair, and every station is in place. The cells and
-record buses of slices 3 and 7 each have one wire of 112 to 128 um, over the
-plan's 100 um and the check's margin of 10%. In the cells buses it is the
-last wire, from the lane down to the station beside the slice, where the
-setup repair took out a repeater.
+The routed check passes all 24 buses. Between 97.5% and 99.7% of each bus's
+wire lies on its pair, and every station is in place. The longest hop wire
+is 105.3 um on the buses planned at 100 um (the records of slice 7, inside the
+check's margin) and 132.3 um on those planned at 150 um. Run 016 had four buses with a wire of 112 to 128 um, where the
+setup repair took out a repeater next to a station. The flow now gives those
+hops a repeater again, 222 at global route and 13 in the ECO.
