@@ -72,8 +72,9 @@ named by their ``+test`` argument, and layout runs by their records in runs/.
      - moderate
      - The spine is sized at that cut: 880 bits, 60 um, 1,094 tracks of M5
        and M7 at a 0.5 adjustment.
-     - run record 014 (worst cut map) and the bus-plan check on the routed
-       top (``make top-bus-check``)
+     - run record 014 (worst cut map), and run record 017: 51% of the free
+       M5 tracks and 30% of M7 at that cut at global route, and the bus-plan
+       check on the routed top (``make top-bus-check``) passes 24 of 24 buses
    * - R8
      - A one-cycle ``hresetn`` pulse during a read dropped the request while
        the old acknowledge was still in the synchronizer. Each following read
