@@ -1,5 +1,5 @@
 # Sign-off of the subsystem top
-include = "signoff/rtd_top.limits.toml"
+include = ["signoff/rtd_top.limits.toml", "signoff/rtd_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
