@@ -86,12 +86,15 @@ wire and setup in an output's. ``cell_ready``, ``rec_valid`` and
 Power
 -----
 
-The block's grid is fed at bump landing points on M9, at about a 50 um pitch
-for each rail, each the size of a pad. The chip's bumps must land on them. The
-block's static IR drop from those points is at most 3% of the supply on each
-rail, of which 1% is spent inside the slices and 2% in the top. Each of the 48
-SRAMs is counted at 5 mW, 240 mW in all, and the cells with the activity of the
-block's sustained workload.
+The block's grid is fed at bump landing points on M9, 50 um apart for each
+rail, each a 16 um pad. VDD bumps stand at x = 25 + 50i and y = 25 + 50j um
+from the block's origin, and VSS bumps 25 um further in both directions
+(``signoff/rtd_top.bumps.toml`` lists the points). The chip's bumps must land
+on them. The specification allows a static IR drop from those points of 3% of
+the supply on each rail, of which 1% is spent inside the slices and 2% in the
+top. Each of the 48 SRAMs is counted at 5 mW, 240 mW in all, and the cells
+with the activity of the block's sustained workload. The slices meet their
+share, but the top's grid does not yet meet its own (run record 017).
 
 Scan
 ----
