@@ -24,3 +24,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,top,final,4.2,0,0.5,,0,12671,69911,"flow's own extraction; hold at FF and SS; area is the design area less the slices; cells without taps"
 016,top,signoff,21.4,0,3.7,,0,12360,67717,"SIGNOFF FAIL: structure, crossings and electrical (151 scan enables over the slew limit); IR 1.99%; flat func SS -9.6 ps"
 016,top,signoff,23.9,0,-2.4,,,,,"next final, scan enable repaired without case analysis; parasitics, slack and electrical only; electrical passes"
+017,top,final,5.2,0,5.0,,0,12026,,"slices aimed 55 ps ahead, bus hops split at global route, port hold asked apart; flow's own extraction; bus check 22 of 24"
+017,top,final,6.3,0,5.0,,0,12027,,"bus hops also split in the ECO; flow's own extraction; bus check 24 of 24; hop spread 31.2 ps SS"
+017,top,signoff,8.8,0,1.1,,0,11716,63169,"SIGNOFF FAIL: clocks (port skew 48.8 ps at SS on 5 link state registers); ir open at the bumps (2.83% VDD, 3.00% VSS); flat func SS +8.2 ps, FF hold +2.8 ps"
