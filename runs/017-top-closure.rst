@@ -266,8 +266,18 @@ database was signed off with the bumps in the configuration, by
 
 The port skew was 36.9 ps in run 016. The link state registers stand in the
 north band, whose tap is the last on the trunk, and came out about 12 ps
-further from the mean on this database. Why their leaves moved was not traced
-in this run. The miss stands
-in ``signoff/pending`` with the drop. Balancing those leaves against the mean
-(a larger leaf buffer, or a branch nearer the tap) is the next work on the
-clock tree, and with it the whole run must be repeated.
+further from the mean on this database. Below the north band's tap the tree
+builder used BUFx4 at every level, and the two upper ones take about 70 ps
+each at SS::
+
+  clock_tap_north_band/Y (BUFx12_ASAP7_75t_R)                     42.0
+  clkbuf_1_0_0_clock_tap_north_band_net/Y (BUFx4_ASAP7_75t_R)     72.5
+  clkbuf_4_7__f_clock_tap_north_band_net/Y (BUFx4_ASAP7_75t_R)    71.1
+  clkbuf_leaf_30_clock_tap_north_band_net/Y (BUFx4_ASAP7_75t_R)   52.6
+  clkbuf_leaf_93_clock_tap_north_band_net/Y (BUFx4_ASAP7_75t_R)   43.2
+  g_spine[3].u_link_mask.link_usable[14]$_DFF_P_/CLK
+
+The miss stands in ``signoff/pending`` with the drop. Larger buffers at the
+upper levels of the north band's tree would bring its registers nearer the
+mean, and take some of the hold padding off the cell ports too. That is the
+next work on the clock tree, and the whole run must be repeated with it.
