@@ -3,12 +3,12 @@ Trapani-RTD bus plan
 
 Every bus between the spine's bands and a slice runs vertically down the
 spine, between the two slice columns, and turns into the slice pins at that
-slice's stations. Each bus has one station register at its slice's row, so the
-long hop is a single cycle from the north band to an input station, or from an
-output station to the south band. No bus passes through a slice, so there are
-no feedthroughs. The flow reads the plan from ``flow/rtd_top/bus_plan.csv``,
-one row for each bus of each slice, applies it to the placed top and checks
-the routed top against it.
+slice's stations. Each bus has one station register at its slice's row. The
+long hop, from the north band to an input station or from an output station
+to the south band, is therefore a single cycle. No bus passes through a slice,
+and there are no feedthroughs. The flow reads the plan from
+``flow/rtd_top/bus_plan.csv``, which has one row for each bus of each slice.
+It applies the plan to the placed top and checks the routed top against it.
 
 Buses
 -----
@@ -44,13 +44,14 @@ the bus and, for the records, on the slice's row r, counted from the north
      - 150 um on M6-M7, 100 um on M4-M5
 
 The counter events (two bits per slice, from the south band to the register
-block), the scan chains and the clock trunk are not in the plan. They take any
-layer, and the routed cut counts under Routed result include them.
+block), the scan chains and the clock trunk are not in the plan. They may
+take any layer, and the routed cut counts in section Routed result include
+them.
 
-The flow finds each bus from the slice pins. From every pin it follows the
+The flow finds each bus from the slice pins. From each pin it follows the
 netlist through repeaters to the station register, and from there to the
-register or logic at the far end. Every net on that way gets the bus's layer
-pair, as a routing preference that new buffers inherit. The flow then inserts
+register or logic at the far end. Each net on that path gets the bus's layer
+pair as a routing preference, which new buffers inherit. The flow then inserts
 repeaters in two passes, the wider spacing first, holding the buses that are
 done, and uses no buffer weaker than BUFx4 for them.
 
@@ -58,53 +59,84 @@ The setup repairs after the clock tree and at global route may take out a
 repeater, and the lanes move the rest. After the repair at global route, a hop
 net whose pins span more than 0.9 times the spacing therefore gets a repeater
 halfway between its driver and its loads. The ECO does the same on the routed
-wires, where a hop net longer than the spacing itself gets a repeater and is
-routed again, since detours in the spine made some wires 60% longer than the
+wires. There a hop net longer than the spacing itself gets a repeater and is
+routed again, because detours in the spine made some wires 60% longer than the
 span of their pins.
 
 Lanes
 -----
 
-Left to themselves, the repeaters of a hop stand on the straight line between
-its two registers, and both ends of every hop are at a station beside the
-spine's edge. The first routed top of run record 013 had every bus of a column
-in a band of tracks about 15 um wide along each edge, with the middle of the
-spine empty, and the router stopped with 186,825 violations on M5 and V4 there.
+Left alone, the repeaters of a hop stand on the straight line between its
+two registers, and both ends of each hop are at a station beside the edge of
+the spine. When the top of run record 013 was first routed (run record 014),
+all buses of a column ran in a band of tracks about 15 um wide along each
+edge, and the middle of the spine was empty. The router stopped after five
+passes with 186,825 violations, 13,372 of them shorts on M5 along those edges.
 
-Each slice's buses therefore run in a lane of their own. The spine less 2.16 um
-at each slice edge is cut into eight lanes of 6.97 um, the west column's slices
-in the west half and the east column's in the east half, in the order of their
-pins on the north edge (slices 0, 1, 2, 3, 7, 6, 5, 4 from west to east). A
-slice's input buses end at its row and its record bus starts there, so the two
-never share a height and can share the lane. Every bit of a lane has its own
-column, 0.54 um wide, and its repeaters stand in that column, so the wires
-spread over the lane's tracks. The bits of a bus also stand a row apart for
-every twelve of them, which keeps the legal placement inside the lane. The
-repair steps after placement move no cells, since they would draw the repeaters
-back onto the straight line.
+The buses of each slice therefore run in a lane of their own. The spine, less
+2.16 um at each slice edge, is cut into eight lanes of 6.97 um. The slices of
+the west column take the west half and those of the east column the east half,
+in the order of their pins on the north edge (slices 0, 1, 2, 3, 7, 6, 5, 4
+from west to east). The input buses of a slice end at its row and its record
+bus starts there. The two do not share a height and can therefore share the
+lane. Each bit of a lane has a separate column, 0.54 um wide, and its
+repeaters stand in that column, which spreads the wires over the tracks of
+the lane. The bits of a bus also stand one row apart for each twelve of them,
+which keeps the legal placement inside the lane. The repair steps after
+placement move no cells, because they would draw the repeaters back onto the
+straight line.
 
 A lane of 6.97 um holds about 137 free M5 tracks and 96 free M7 tracks after
-the straps. Above its slice's row it carries the cells bus on M5 (77 bits, 56%)
-and the control bus on M7 (33 bits, 34%). Below the row it carries the record
-bus, on M7 for the rows far from the south band (78 bits, 81% of the lane's M7,
-with the lanes of rows 2 and 3 free on M7 beside it) and on M5 for rows 2 and 3
-(57%).
+the straps, and it carries the buses of its slice as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 12 12 26
+
+   * - part of the lane
+     - bus
+     - layer
+     - bits
+     - share of free tracks
+   * - above the slice's row
+     - cells
+     - M5
+     - 77
+     - 56%
+   * - above the slice's row
+     - control
+     - M7
+     - 33
+     - 34%
+   * - below the row, rows 0 and 1
+     - records
+     - M7
+     - 78
+     - 81%
+   * - below the row, rows 2 and 3
+     - records
+     - M5
+     - 78
+     - 57%
+
+Where a record bus of row 0 or 1 runs on M7, the lanes of rows 2 and 3 beside
+it are free on M7.
 
 Worst cut
 ---------
 
 The worst horizontal cut is the one at which the Trapani-RTD specification
 sizes the spine (section Floorplan, Top), just above the first row's stations.
-There all eight cells and control buses still run together, with 16 event
-bits going north. Below the first row the record buses join and the input
-buses leave, and the cut shrinks.
+All eight cells and control buses still run together there, with 16 event
+bits going north. Below the first row the record buses join, the input buses
+leave, and the cut shrinks.
 
 The laid-out spine is 60.05 um wide (run record 013). M5 and M7 give 1,251 and
-938 tracks across it, and the power straps take 66 and 110 of them, which
-leaves 1,185 and 828. The table gives the planned bits at each cut, without
-the 16 event bits. The split between the layers is uneven at the worst cut
-because each lane carries both input buses of its own slice, and there the
-lane's M5 is the tighter of the two.
+938 tracks across it, of which the power straps take 66 and 110, leaving 1,185
+and 828. The table gives the planned bits at each cut, without the 16 event
+bits. The split between the layers is uneven at the worst cut because each
+lane carries both input buses of its slice, and there the lane's M5 is the
+tighter of the two.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +165,19 @@ Repeater spacing
 ----------------
 
 A repeated wire is fastest at a spacing of sqrt(2 t / (r c)), where t is the
-repeater's own delay and r and c the wire's resistance and capacitance per
-micron. BUFx4 at SS has about 30 ps of its own, and the wire values of the
-PDK's RC set are 19.3 ohm and 0.172 fF per micron on M5 and 12.5 ohm and
-0.147 fF on M7. That gives 134 um on M5 and 181 um on M7. The delay per
-micron hardly changes near the optimum, so the plan takes 100 and 150 um,
-about three quarters of it, which costs about 3% of the delay and keeps the
-slew at each repeater input low. A hop of 700 um then takes about 0.75 ps per
-micron on M5 and 0.6 on M7, 420 to 530 ps of a 941 ps cycle.
+repeater's intrinsic delay and r and c are the wire's resistance and
+capacitance per micron. BUFx4 has an intrinsic delay of about 30 ps at SS, and
+the PDK's RC set gives 19.3 ohm and 0.172 fF per micron on M5 and 12.5 ohm
+and 0.147 fF on M7. The optimum is then 134 um on M5 and 181 um on M7. Because
+the delay per micron changes little near the optimum, the plan takes 100 and
+150 um, about three quarters of it. That costs about 3% of the delay and keeps
+the slew at each repeater input low. A hop of 700 um then takes about 0.75 ps
+per micron on M5 and 0.6 ps on M7, which is 420 to 530 ps of the 941 ps cycle.
 
 Routed check
 ------------
 
-``make top-bus-check`` reads the final database and holds every row of the
+``make top-bus-check`` reads the final database and holds each row of the
 plan to three rules.
 
 .. list-table::
@@ -155,9 +187,9 @@ plan to three rules.
    * - rule
      - what is checked
    * - stations
-     - Every slice pin of the bus meets, through buffers and inverters only,
-       one register of that slice's own station (the input station for cells
-       and control, the output station for records). The station stands within
+     - Each slice pin of the bus meets, through buffers and inverters only,
+       one register of that slice's station (the input station for cells and
+       control, the output station for records). The station stands within
        the slice's height, and the other side of its hop reaches, again
        through buffers and inverters only, cells in the band that the plan
        names and nowhere else.
@@ -178,9 +210,9 @@ Routed result
 -------------
 
 The top of run record 017 routes without a violation. Its global route ends
-with 147 gcell edges over 0.75 of their tracks, all with free tracks, and none
-of them over its capacity at the worst cut. Most lie in the north band, where
-the buses run to their lanes (see the picture in run record 014).
+with 147 gcell edges over 0.75 of their tracks, all with free tracks left, and
+none of them at the worst cut is over its capacity. Most lie in the north
+band, where the buses run to their lanes (see the picture in run record 014).
 
 .. list-table::
    :header-rows: 1
@@ -211,27 +243,28 @@ the buses run to their lanes (see the picture in run record 014).
      - 400 (34%)
      - 217 (26%)
 
-The routed check passes all 24 buses of the same top.
+The routed check passes all 24 buses of the same top, and of the top signed
+off in run record 024.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 44 36
 
    * - rule
      - result, run record 017
+     - result, run record 024
    * - stations
-     - every station in place
+     - all stations in place
+     - all stations in place
    * - layer pair
+     - between 97.5% and 99.7% of each bus's wire on its pair
      - between 97.5% and 99.7% of each bus's wire on its pair
    * - repeater spacing
      - longest hop wire 105.3 um on the buses planned at 100 um (the records
        of slice 7, inside the check's margin) and 132.3 um on those planned at
        150 um
+     - longest hop wire 126.8 um, on the records of slice 0
 
 In run record 016 four buses had a wire of 112 to 128 um, where the setup
 repair took out a repeater next to a station. The flow now gives those hops a
 repeater again, 222 at global route and 13 in the ECO (run record 017).
-
-The top signed off in run record 024 passes the same check on all 24 buses,
-with 97.5% to 99.7% of each bus's wire on its pair and its longest hop wire
-126.8 um, on the records of slice 0.

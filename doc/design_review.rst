@@ -1,13 +1,13 @@
 Trapani-RTD design review
 =========================
 
-The plan was reviewed against the requirements before design work began.
-Each finding is a concrete case that failed when worked through the plan, or a
-budget that did not hold when recomputed. R1 to R12 came from that review and
-C1 to C5 from a second reading of the plan. Every fix is now part of the
-Trapani-RTD specification or the Trapani-RTD interface document, in the
-section named. Testbench tests are named by their ``+test`` argument, and
-layout runs by their run records.
+The Trapani-RTD plan was reviewed against the requirements before design work
+began. Concrete cases were worked through the plan and its budgets were
+recomputed, and each finding below is a case that failed or a budget that did
+not hold. R1 to R12 came from that review and C1 to C5 from a second reading
+of the plan. Each fix is now part of the Trapani-RTD specification or the
+Trapani-RTD interface document, in the section named. Testbench tests are
+named by their ``+test`` argument, and layout runs by their run records.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ layout runs by their run records.
        cycle left with latencies of 11 to 14 cycles, and a beat entering
        another slice four cycles later overtook it.
      - serious
-     - Beats for a slice are paced to one every two cycles, and every record
-       leaves at a fixed offset, so every beat has the same latency
+     - Beats for a slice are paced to one every two cycles, and all records
+       leave at a fixed offset, which gives all beats the same latency
        (specification, sections Record offset and Latency).
      - ``workload`` and ``burst_group`` (latency figures, order across
        slices), ``make model``
@@ -39,9 +39,9 @@ layout runs by their run records.
        section Aging).
      - ``aging_race``, ``make model``
    * - R3
-     - Counters kept advancing after expiry, so eight silent links cost 1,024
-       update cycles every four periods (24% at a 1 us period), and after a
-       reset 3,072 cycles went to clears.
+     - Because counters kept advancing after expiry, eight silent links cost
+       1,024 update cycles every four periods (24% at a 1 us period), and
+       after a reset 3,072 cycles went to clears.
      - moderate
      - Expired counters stop, and a core reset leaves them expired with
        nothing pending (interface document, section Aging).
@@ -93,8 +93,8 @@ layout runs by their run records.
        counter expired, and 1,536 clear beats erased the table after the
        stall.
      - serious
-     - Ticks are gated by the slice's credits in the north band, in the form
-       that C2 gives, which replaced the first fix.
+     - Ticks are gated by the credits of the slice in the north band, in the
+       form given in C2, which replaced the first fix.
      - ``backpressure``
    * - R10
      - The spine left reset two cycles before the slices. A credit came back
@@ -134,7 +134,7 @@ layout runs by their run records.
        last one, ticks T2 and T10 of one long record-side stall were both
        applied, and healthy links expired.
      - serious
-     - Each slice got its own aging timer, which is gated by the north band's
+     - The north band got one aging timer for each slice, gated by its
        credits for that slice (interface document, section Aging).
      - ``backpressure``
    * - C3
@@ -152,8 +152,8 @@ layout runs by their run records.
        took a wrong value.
      - serious
      - The holding registers lost their reset, and the core side ignores a
-       request edge from before its own reset (specification, section
-       Register handshake).
+       request edge from before its reset (specification, section Register
+       handshake).
      - ``ahb_reset``
    * - C5
      - An access in the first cycle after ``hresetn`` rose, while the slave's

@@ -2,28 +2,28 @@ Trapani-RTD integration notes
 =============================
 
 Trapani-RTD is handed to chip integration as one hardened block, ``rtd_top``,
-which holds the spine logic and eight placed copies of the hardened slice
-``rtd_slice``. It takes reachability cells from the link-layer receive blocks
-on its north edge and sends records to the forwarding engine on its south
-edge. Its registers and scan chains are reached from the west edge. What is
-seen at the ports and registers is given in the Trapani-RTD interface
-document, and the design in the Trapani-RTD specification.
+which contains the spine logic and eight placed copies of the hardened slice
+``rtd_slice``. Reachability cells arrive from the link-layer receive blocks on
+the north edge, and records leave for the forwarding engine on the south edge.
+The registers and scan chains are reached from the west edge. The Trapani-RTD
+interface document gives what is seen at the ports and registers, and the
+Trapani-RTD specification gives the design.
 
-Both levels pass their whole sign-off runs under the freeze limits, and the
-README gives their figures with the runs that made them and keeps the list of
+Both levels pass their whole sign-off runs under the freeze limits. The README
+gives their figures with the runs that made them, and it keeps the list of
 open items.
 
 Hand-off views
 --------------
 
 ``make views`` gathers eleven views of each level into
-``build/handoff/rtd_top`` and ``build/handoff/rtd_slice``, with the checksums
-in ``build/handoff/manifest.sha256``. It builds nothing. It stops when a view
-is missing, or older than its level's final layout by more than a minute, so
-the views of one level always come from one database. ``make signoff`` builds
-them all from a clean checkout. The chip takes the views of ``rtd_top``, and
-those of ``rtd_slice`` serve flat timing across both levels and any rebuild of
-the top.
+``build/handoff/rtd_top`` and ``build/handoff/rtd_slice`` and lists their
+checksums in ``build/handoff/manifest.sha256``. It builds nothing, and it
+stops when a view is missing or is more than a minute older than its level's
+final layout. The views of one level therefore come from one database.
+``make signoff`` builds them all from a clean checkout. The chip takes the
+views of ``rtd_top``. Those of ``rtd_slice`` serve flat timing across both
+levels and any rebuild of the top.
 
 .. list-table::
    :header-rows: 1
@@ -33,30 +33,30 @@ the top.
      - how it was made, and from what
      - what it leaves out
    * - GDS
-     - The final layout (``build/LEVEL/final``) streamed by KLayout with the
+     - The final layout (``build/LEVEL/final``), streamed by KLayout with the
        kit's cell layouts. The top is streamed with each slice as an empty
        cell, and the slice's GDS is then merged in at its eight places.
      - The SRAM (``fakeram7_64x256``) has no layout in the kit and stays an
-       empty cell in each slice. The memory's layout must be merged in before
+       empty cell in each slice. The memory layout must be merged in before
        the chip's DRC and LVS. No metal fill is drawn.
    * - LEF
-     - The abstract of the final database, written in the same session as the
-       SS timing model.
-     - Everything inside. Every layer that a level uses is closed over its
-       whole outline but for the pins: M1 to M5 over a slice, and M1 to M9
-       over the top, whose M8 and M9 carry its grid. No chip wire may cross the
-       block.
+     - The abstract of the final database, written together with the SS
+       timing model.
+     - Everything inside. Each layer that a level uses is closed over the
+       whole outline except at the pins. The closed layers are M1 to M5 over
+       a slice and M1 to M9 over the top, whose M8 and M9 carry its grid. No
+       chip wire may cross the block.
    * - Liberty, SS, TT and FF
-     - A timing model of the final database, one corner a session, timed in
-       the functional mode on the flow's extraction. The constraints'
-       driving cells are taken out first, since the model would otherwise
-       count them into the arcs from the clock pins. The top's model uses the
-       slice's model of the same corner.
+     - A timing model of the final database, made for one corner at a time
+       and timed in the functional mode on the flow's extraction. The driving
+       cells of the constraints are removed first, because the model would
+       otherwise count them into the arcs from the clock pins. The top's
+       model uses the slice's model of the same corner.
      - The shift mode, which has no model. The top's model leaves out the
-       register handshake's exceptions, which are set with ``-to`` on the
-       synchronizers and hold registers. They apply only between internal
+       exceptions of the register handshake, which are set with ``-to`` on
+       the synchronizers and hold registers. They apply only between internal
        registers, and no arc at a pin depends on them. The slice has no
-       handshake, and its constraints have no path exception for its models
+       handshake, and its constraints have no path exception for the models
        to leave out. The reset pins keep their bound as a setup arc to their
        clock, with no hold arc.
    * - netlist
@@ -65,45 +65,65 @@ the top.
      - Fill cells and supply connections. Tap cells are kept.
    * - SPEF, SS, TT and FF
      - Sign-off's extraction of the final layout, with coupling capacitance
-       and via resistance. The three corners hold the same values, since
+       and via resistance. The three corners hold the same values, because
        ASAP7 has one set of RC rules.
-     - The top's SPEF covers the top's nets up to the slices' pins, and the
-       slice's SPEF the nets of one slice. Flat timing reads both.
+     - The top's SPEF covers the nets of the top up to the slice pins, and
+       the slice's SPEF the nets of one slice. Flat timing reads both.
    * - SDC, func and shift
      - ``constraints/LEVEL.MODE.sdc`` as committed, in ps and fF.
      - They source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-       counts each port budget from the mean clock arrival at the level's
-       registers. A chip flow without that file must add the mean arrival
-       (see Clocks) to each input delay and take it from each output delay
-       instead.
+       counts the port budgets from the mean clock arrival (section Pins and
+       port budgets). A chip flow without that file must instead add the mean
+       arrival (section Clocks) to each input delay and subtract it from each
+       output delay.
 
 The bus plan is handed over as ``flow/rtd_top/bus_plan.csv``, which the flow
-reads, with the Trapani-RTD bus plan that describes it. Timing that rests on
-the SRAM's typical-only view, and the views made from it, are estimates.
+reads, together with the Trapani-RTD bus plan that describes it. Timing that
+rests on the SRAM's typical-only view, and the views made from it, are
+estimates.
 
-The tables of clock insertion, power, static drop and the scan enable's load
-below follow the databases. ``python3 scripts/handoff_figures.py`` writes them
-into ``doc/handoff`` from the views and the last sign-off report of each
-level, and each generated file names the reports by the checksum of their
+The tables below of clock insertion, power, static drop and the scan enable's
+load are generated from the databases. ``python3 scripts/handoff_figures.py``
+writes them into ``doc/handoff`` from the views and the last sign-off report
+of each level. Each generated file names the reports by the checksum of their
 GDS, as ``manifest.sha256`` lists it.
 
 Placement
 ---------
 
-The block is 313.956 by 846.72 um (2.70:1), 265,833 um² against the
-specification's goal of at most 266,000 um². It stands in the die's center
-column unmirrored (R0), so that its north edge faces the receive blocks and
-its south edge the forwarding engine. A slice is 126.954 by 192.24 um,
-24,406 um² against a goal of at most 24,500 um². ``u_slice_0`` to
-``u_slice_3`` stand in the west column, north to south, mirrored (MY), and
-``u_slice_4`` to ``u_slice_7`` in the east column (R0), so that all slice pins
-face the spine.
+The block's north edge faces the receive blocks and its south edge the
+forwarding engine. Inside the block the slices stand in two columns, with all
+slice pins facing the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 36 24
+
+   * - instance
+     - cell
+     - outline
+     - place and orientation
+   * - the block
+     - ``rtd_top``
+     - 313.956 by 846.72 um (2.70:1), 265,833 um²
+     - center column of the die, R0
+   * - ``u_slice_0`` to ``u_slice_3``
+     - ``rtd_slice``
+     - 126.954 by 192.24 um, 24,406 um²
+     - west column, north to south, MY
+   * - ``u_slice_4`` to ``u_slice_7``
+     - ``rtd_slice``
+     - 126.954 by 192.24 um, 24,406 um²
+     - east column, R0
+
+The README compares both areas with their limits.
 
 Pins and port budgets
 ---------------------
 
-Bus k of each edge serves slice k, whose bits are given in the interface
-document (Ports). Pin positions are fixed in the LEF.
+Bus k of each edge serves slice k. The bits of each bus are given in the
+Trapani-RTD interface document, section Ports, and the pin positions are fixed
+in the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +140,8 @@ document (Ports). Pin positions are fixed in the LEF.
      - M5, M7
      - 470 ps
      - 3.0 ns
-     - slice k's north band (``g_spine[k].u_north``): port register, credit
-       counter and ``cell_ready`` register
+     - the port register, credit counter and ``cell_ready`` register of
+       slice k's north band (``g_spine[k].u_north``)
    * - north
      - ``cell_ready[7:0]`` out
      - M7
@@ -146,8 +166,8 @@ document (Ports). Pin positions are fixed in the LEF.
      - M7
      - 380 ps
      - 3.0 ns
-     - slice k's south band (``g_spine[k].u_south``): the FIFO's output,
-       count and read registers and the credit register
+     - the FIFO's output, count and read registers and the credit register
+       of slice k's south band (``g_spine[k].u_south``)
    * - west, north end
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
        ``hready`` in
@@ -199,41 +219,58 @@ document (Ports). Pin positions are fixed in the LEF.
      - first and last flop of the ``hclk`` chain
 
 Each budget is the delay outside the block, counted from the block's mean
-clock arrival at its registers, with a minimum of 0. A neighbour's
-clock-to-output and wire must fit in an input's budget, and its wire and setup
-in an output's. The constraints drive each input with a
+clock arrival at its registers, with a minimum of 0. An input's budget must
+hold the neighbour's clock-to-output and wire, and an output's budget the wire
+and the neighbour's setup. The constraints drive each input with a
 ``BUFx2_ASAP7_75t_R`` and load each output with 4 fF. All outputs are driven
-straight from registers. The scan ports have a functional budget of 30% of
+directly from registers. The scan ports get a functional budget of 30% of
 their chain's clock period only to keep the ends of each chain constrained.
 
 Clocks
 ------
 
-``core_clk`` has a period of 0.941 ns (1.0627 GHz) and ``hclk`` of 2.0 ns
-(500 MHz), and the two are asynchronous. Both run at 10 ns in the shift mode.
-The constraints give both clocks 28 ps of setup and 8 ps of hold uncertainty
-and derate cells and wires by 5% early and late. The block holds its own
-trees. ``core_clk`` reaches the spine, the stations and the eight slices, and
-``hclk`` only the AHB slave at the north end.
+The periods of ``core_clk`` and ``hclk`` in each mode, which are asynchronous
+to each other, are given in the Trapani-RTD specification, section Clocks and
+modes, and the uncertainties and derates in its section Timing budgets. The
+block contains both clock trees. ``core_clk`` reaches the spine, the stations
+and the eight slices, and ``hclk`` only the AHB slave at the north end.
 
-The port budgets count from the mean arrival, and the chip's tree must
-therefore clock the neighbours' registers at the block's mean arrival. The
-table gives the insertion that the timing models carry from each clock pin,
-and the mean arrival and the port registers' worst distance from it in the
-last sign-off run. Sign-off counts from the input of the driving buffer that
-the constraints place at the pin, and on its extraction. Its mean therefore
-includes that buffer's delay and can lie above the models' range.
+Because the port budgets count from the mean arrival, the chip's clock tree
+must clock the neighbours' registers at the block's mean arrival. The table
+gives the insertion delay that the timing models carry from each clock pin at
+each corner. It also gives the mean arrival at the registers in the last
+sign-off run and the worst distance of a port register from that mean.
+Sign-off counts from the input of the driving buffer that the constraints
+place at the pin, on the sign-off extraction. Its mean therefore includes that
+buffer's delay and can lie above the range of the models.
 
 .. include:: handoff/clocks.rst
 
 Power
 -----
 
-The grid is fed at bump landing points on M9. VDD lands at x = 25 + 50i and
-y = 25 + 50j um from the block's lower left corner, and VSS at x = 50 + 50i
-and y = 50 + 50j, each on a 16 um pad over the M9 straps of its rail. That
-gives 102 VDD and 96 VSS points, and the chip's bumps must land on them.
-``make bumps`` (``scripts/bump_sources.py``) writes the feed points from the
+The grid is fed at bump landing points on M9, each a 16 um pad over the M9
+straps of its rail. The chip's bumps must land on these points, which are
+given from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 30 25
+
+   * - rail
+     - x (um)
+     - y (um)
+     - points
+   * - VDD
+     - 25 + 50i
+     - 25 + 50j
+     - 102
+   * - VSS
+     - 50 + 50i
+     - 50 + 50j
+     - 96
+
+``make bumps`` (``scripts/bump_sources.py``) writes these feed points from the
 top's LEF into ``signoff/rtd_top.bumps.toml``, and sign-off feeds the grid
 there.
 
@@ -255,39 +292,54 @@ there.
        specification, section Power, gives every layer)
      - M9
 
-The specification limits the static drop on each rail, with each SRAM at
-5 mW and the cells at the activity of the sustained workload. Because the
-drops of the two levels add, the limit is shared between them as the second
-table shows, the slice's part inside its grid and the top's from the bumps to
-the slices' supply pins. Each slice draws its current at its M5 straps through
-the top's M6.
+The Trapani-RTD specification limits the static drop on each rail, counting
+each SRAM at 5 mW and the cells at the activity of the sustained workload.
+Because the drops of the two levels add, the limit is shared between them as
+the second table shows. The slice's share covers the grid inside the slice,
+and the top's share the path from the bumps to the slice supply pins. Each
+slice draws its current at its M5 straps through the top's M6.
 
 .. include:: handoff/power.rst
 
 Bus plan and slice budgets
 --------------------------
 
-The spine's buses follow the Trapani-RTD bus plan, which gives each bus its
+The spine's buses follow the Trapani-RTD bus plan. It gives each bus its
 stations, layer pair, repeater spacing and feedthroughs (there are none), and
-records the routed top against it (Routed result). ``make top-bus-check``
-holds the final database to the plan.
+it records the routed top against the plan in section Routed result.
+``make top-bus-check`` holds the final database to the plan.
 
-Every slice port has 282 ps outside the slice in the functional mode and
-5.0 ns in the shift mode, with a minimum of 0, counted from the slice's mean
-clock arrival, and ``scan_en`` is held constant in each mode. These budgets
-come from ``constraints/rtd_slice.func.sdc`` and
-``constraints/rtd_slice.shift.sdc``, and the specification derives them
-(Timing budgets, Slice ports).
+The slice ports have the budgets below outside the slice. They are counted
+like those of the block (section Pins and port budgets), from the slice's mean
+clock arrival. The Trapani-RTD specification derives them in section Timing
+budgets, Slice ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 16 46
+
+   * - mode
+     - slice ports except ``scan_en``, outside
+     - ``scan_en``
+     - constraints
+   * - func
+     - 282 ps
+     - constant 0
+     - ``constraints/rtd_slice.func.sdc``
+   * - shift
+     - 5.0 ns
+     - constant 1
+     - ``constraints/rtd_slice.shift.sdc``
 
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` are active low, and may be asserted at any
+``core_rst_n`` and ``hresetn`` are active low and may be asserted at any
 time, asynchronously and for any length. Each is released through a
 three-stage synchronizer in the block, and either may be applied alone. The
-constraints bound each pin's wire to its synchronizer by one period of its
-clock, without a hold check. The chip needs no timing relation between a reset
-and the clocks.
+constraints bound the wire from each pin to its synchronizer by one period of
+its clock, without a hold check. The chip needs no timing relation between a
+reset and the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -297,33 +349,36 @@ and the clocks.
      - what it does alone
      - the first access after it
    * - ``core_rst_n``
-     - Resets the spine's core side and all slices on one edge, discards every
-       beat, record and credit in flight and returns the configuration
-       registers and counters to their reset values. Each slice then writes
-       zeros to its whole table (64 cycles). Register accesses are answered
-       with ERROR until the clear has ended, and ``cell_ready`` and
-       ``rec_valid`` stay low until the first credits have then reached the
-       north band.
+     - Resets the spine's core side and all slices on the same edge. The
+       beats, records and credits in flight are discarded, and the
+       configuration registers and counters return to their reset values.
+       Each slice then writes zeros to its whole table (64 cycles). Register
+       accesses are answered with ERROR until the clear has ended, and
+       ``cell_ready`` and ``rec_valid`` stay low until the first credits after
+       the clear have reached the north band.
      - ``cell_ready`` rises 72 ``core_clk`` edges after the first edge that
-       sees the pin high (testbench ``+test=core_reset``, the top's sign-off
-       in run 017), and a beat can be accepted at the next edge. The first
-       register access after the clear is answered with OKAY. Thresholds,
-       link enables and the aging period must then be written again.
+       sees the pin high (testbench ``+test=core_reset``, and the top's
+       sign-off in run record 017), and a beat can be accepted at the next
+       edge. The first register access after the clear is answered with
+       OKAY. Thresholds, link enables and the aging period must then be
+       written again.
    * - ``hresetn``
      - Resets only the AHB slave and its side of the register handshake. The
-       configuration keeps its values and traffic continues.
-     - An access whose address phase falls in the first cycle after the pin
-       rises is held with ``hreadyout`` low, then carried out or answered with
-       ERROR. It is never lost with OKAY.
+       configuration keeps its values, and traffic continues.
+     - An access whose address phase falls in the first cycles after the pin
+       rises, while the slave's synchronized reset is still low, is held with
+       ``hreadyout`` low and then carried out or answered with ERROR. It is
+       never lost with OKAY.
 
 Scan
 ----
 
-Scan is full scan with one clock domain a chain, and each chain stays inside
-one level. The chip sees 25 chains. They shift with ``scan_en`` at 1 and both
-clocks at the shift period, and the pin table gives the shift mode's port
-budgets. The SRAMs' enables are held off while ``scan_en`` is 1, and a shift
-leaves the table as it was. A functional core reset must follow any shift.
+Scan is full scan with one clock domain to a chain, and each chain stays
+inside one level. The chip sees 25 chains. They shift with ``scan_en`` at 1
+and both clocks at the shift period, and their shift-mode port budgets are in
+the table of section Pins and port budgets. The SRAM enables are held off
+while ``scan_en`` is 1, which leaves the table unchanged by a shift. A
+functional core reset must follow any shift.
 
 .. list-table::
    :header-rows: 1
@@ -368,14 +423,15 @@ leaves the table as it was. A functional core reset must follow any shift.
      - M4, at the north band
 
 The lengths and inversions are those that ``make check-scan`` traced on the
-netlists of run 017 and then saw in a shift simulation through each chain.
+netlists of run record 017 and then saw in a shift simulation through each
+chain.
 
-``scan_en`` enters beside ``core_clk`` and drives the scan flops and clock
-gates of both levels through the block's buffer tree, which sign-off holds
-within the kit's 320 ps transition at every scan-enable pin (run 017). The
-constraints set it by case analysis and give it no timed budget. The tester
-must leave at least one shift period between a change of ``scan_en`` and the
-next clock edge, and the chip must drive the pin's load within the transition
-that the models allow.
+``scan_en`` drives the scan flops and clock gates of both levels through a
+buffer tree in the block. Sign-off holds that tree within the kit's 320 ps
+transition limit at every scan-enable pin (run record 017). The constraints
+set ``scan_en`` by case analysis and give it no timed budget. The tester must
+leave at least one shift period between a change of ``scan_en`` and the next
+clock edge, and the chip must drive the pin's load within the transition that
+the models allow.
 
 .. include:: handoff/scan_enable.rst

@@ -3,7 +3,7 @@ Trapani-RTD interface
 
 Trapani-RTD keeps the reachability table of one plane of a 192-link fabric
 element. Reachability cells arrive on eight north buses, one for each slice,
-and every update leaves on the matching south bus as a two-beat record. Sizes
+and each update leaves on the matching south bus as a two-beat record. Sizes
 are given for ``LINKS`` = 24 links per slice, the value set in ``rtd_pkg``.
 Other values scale as the names show.
 
@@ -40,7 +40,7 @@ Ports
      - 8
      - out
      - core
-     - slice k's bus takes a beat, driven from a register
+     - the bus of slice k takes a beat, driven from a register
    * - ``cell_data``
      - 608
      - in
@@ -127,18 +127,18 @@ A beat is 76 bits in both directions.
 
 A slice's table has 64 groups of 64 destinations for each of its links. A cell
 beat replaces the 64 bits of its link and group, and is not ORed into them. The
-record for a beat is two beats with the beat's link and group. Beat 1 carries
-the new lane, which is the cell beat's bits 63:0, or zero for an aging clear.
-Beat 2 carries flag d = 1 where fewer than ``threshold[k]`` usable links of the
-slice reach destination 64g+d after the update. A link is usable when its
-``link_state`` bit and its enable bit are both 1. The two beats of a record
-leave on consecutive accepted transfers of the slice's south bus, and records
-of one slice never interleave.
+record for a beat is two beats with the link and group of that beat. Beat 1
+carries the new lane, which is bits 63:0 of the cell beat, or zero for an
+aging clear. Beat 2 carries flag d = 1 where fewer than ``threshold[k]``
+usable links of the slice reach destination 64g+d after the update. A link is
+usable when its ``link_state`` bit and its enable bit are both 1. The two
+beats of a record leave on consecutive accepted transfers of the slice's south
+bus, and records of one slice do not interleave.
 
 A cell beat whose link field is ``LINKS`` or more is accepted, dropped, and
-counted in the slice's DROPPED counter. It makes no record and takes no record
-credit. At ``LINKS`` = 32 the five-bit link field names no such link, so no
-beat is dropped and DROPPED stays 0.
+counted in DROPPED[k]. It makes no record and takes no record credit. At
+``LINKS`` = 32 the five-bit link field cannot name such a link. No beat is
+then dropped, and DROPPED stays 0.
 
 Cell bus
 --------
@@ -158,22 +158,22 @@ of acceptance.
 Record bus and latency
 ----------------------
 
-While ``rec_ready[k]`` is high, and has been high since the slice's record
-FIFO was last empty, the second beat of every record is accepted exactly 11
-edges after its cell beat was accepted, for every slice and every traffic
-pattern, and the first beat one edge before. Records therefore leave in the
-order in which their beats entered, across all slices.
+While ``rec_ready[k]`` is high, and has been high since the record FIFO of
+slice k was last empty, the second beat of each record is accepted exactly
+11 edges after its cell beat was accepted, and the first beat one edge before.
+This holds for all slices and all traffic patterns. Records therefore leave in
+the order in which their beats entered, across all slices.
 
 A cycle with ``rec_ready`` low delays the records behind it until the backlog
-has drained. Meanwhile the records wait in the slice's record FIFO, whose depth
-the Trapani-RTD specification derives in section Record credits. The credit
-scheme never lets it overflow, and ``cell_ready`` falls once the north band
-has no credit left.
+has drained. Meanwhile the records wait in the record FIFO of slice k, whose
+depth the Trapani-RTD specification derives in section Record credits. The
+credit scheme keeps the FIFO from overflowing, and ``cell_ready`` falls once
+the north band has no credit left.
 
 Throughput
 ----------
 
-Every slice sustains one update (an accepted beat or an aging clear beat)
+Each slice sustains one update (an accepted beat or an aging clear beat)
 every two cycles while ``cell_valid`` is high and ``rec_ready`` is high.
 
 Aging
@@ -183,11 +183,11 @@ Each slice keeps a two-bit refresh-miss counter and a pending bit for each of
 its links and 256-destination blocks (block = group / 4). Values 0 to 2 count
 missed aging ticks and 3 means expired.
 
-* A slice's tick comes from its own period timer in the north band, which
-  counts ``core_clk`` cycles only while the north band holds at least one
-  record credit for that slice. The timer gives a tick and starts again after
-  AGING_PERIOD counted cycles. A tick acts on the counters like a cell beat
-  accepted at the edge at which the north band registers the tick.
+* The ticks of a slice come from a period timer for that slice in the north
+  band, which counts ``core_clk`` cycles only while the north band holds at
+  least one record credit for the slice. The timer gives a tick and starts
+  again after AGING_PERIOD counted cycles. A tick acts on the counters like a
+  cell beat accepted at the edge at which the north band registers the tick.
   AGING_PERIOD = 0 stops the timers.
 * A tick advances every counter that is not expired. A counter that reaches 3
   sets its pending bit.
@@ -197,13 +197,13 @@ missed aging ticks and 3 means expired.
   that order, which zero the link's lanes and make four records. The
   sequence is committed when its first clear beat enters the slice's
   pipeline, and only if the pending bit is still set then. Committing
-  clears the pending bit and leaves the counter expired, so a silent link is
-  cleared once.
+  clears the pending bit and leaves the counter expired. A silent link is
+  therefore cleared once.
 * A cell beat accepted before the hole is applied before the clears, and one
   accepted after it is applied after them. A beat of the cleared link and
   block that follows the hole restarts its counter as usual.
 
-A core reset leaves every counter expired with no pending bit, because the
+A core reset leaves all counters expired with no pending bit, because the
 table is cleared anyway.
 
 Holes
@@ -212,23 +212,24 @@ Holes
 Clear beats take update slots that no accepted beat claims. The slice asks
 the north band for a hole, and the north band holds ``cell_ready[k]`` low for
 the length of the hole and sends a marker down the beat path in the first
-slot of the hole. The marker reaches the slice exactly like a beat accepted
-at that edge. The first clear beat takes the marker's slot and the other three
-follow two, four and six edges later. The north band accepts no beat for the
-slice in the eight edges from the marker's, so the next beat arrives at least
-eight edges after the marker. The marker's slot is at least two edges after the
-last accepted beat, so a hole under full load costs no update slot.
+slot of the hole. The marker reaches the slice in the same way as a beat
+accepted at that edge. The first clear beat takes the slot of the marker, and
+the other three follow two, four and six edges later. The north band accepts
+no beat for the slice in the eight edges from that of the marker, and the next
+beat therefore arrives at least eight edges after the marker. The marker
+takes a slot at least two edges after the last accepted beat. Under full load
+a hole therefore costs no update slot.
 
-Seen at the pins, a hole whose marker enters the north band's port register at
+Seen at the pins, a hole whose marker enters the north band port register at
 edge m holds ``cell_ready[k]`` low in exactly the eight cycles that end at
 edges m to m+7. In the cycles that end at m−1 and m+8 it follows the Cell bus
 rules alone, because the request arrives too late to lower it at m−1.
 
-A slice keeps four record credits back for its clears and never grants them to
-the north band. It grants one credit a cycle while more than four record slots
-are free before the grant, so eight credits circulate. When the slice asks for
-a hole, and how the reserve lets a clear sequence finish with ``rec_ready``
-low, is given in the Trapani-RTD specification, section Holes.
+A slice keeps four record credits back for its clears and does not grant them
+to the north band. It grants one credit a cycle while more than four record
+slots are free before the grant, which lets eight credits circulate. When the
+slice asks for a hole, and how the reserve lets a clear sequence finish with
+``rec_ready`` low, is given in the Trapani-RTD specification, section Holes.
 
 Registers
 ---------
@@ -262,7 +263,7 @@ Unused bits read 0 and are ignored on writes.
      - AGING_PERIOD
      - RW
      - 0
-     - 23:0 = core cycles between ticks, 0 stops aging
+     - 23:0 = counted core cycles between ticks (section Aging)
    * - 0x020 + 4k
      - THRESHOLD[k], k = 0 to 7
      - RW
@@ -299,23 +300,23 @@ serves the access.
 
 A configuration change reaches the slices through the same registers as link
 state. An update in flight at that moment may use the old or the new value.
-Which one is not specified, and every update after it uses the new one.
+Which one is not specified, and all later updates use the new one.
 
 Resets
 ------
 
 What a core reset, an AHB reset and both together do, including the state of
-every port while they last and the first access after them, is specified in
+the ports while they last and the first access after them, is specified in
 the Trapani-RTD specification, section Resets. The register handshake that
-carries an access across the clocks is described there under Register
+carries an access across the clocks is described in its section Register
 handshake.
 
 Slice ports (``rtd_slice``)
 ---------------------------
 
-Every slice pin is on its spine-facing edge, and every slice input is driven
-by a register of the slice's stations, every output by a register of the
-slice.
+All slice pins are on the edge that faces the spine. Each slice input is
+driven by a register in one of its stations, and each output by a register of
+the slice.
 
 .. list-table::
    :header-rows: 1
@@ -358,11 +359,11 @@ slice.
      - in, in, out
      - scan, with the chains stitched in layout
 
-A record leaves the slice at a fixed offset from the edge at which the
-slice's port register captured its beat. The Trapani-RTD specification
-derives the offset, and how a clear beat counts, in section Record offset. It
-gives the credit loop in section Record credits and the edges of the spine's
-stations in section Latency.
+A record leaves the slice at a fixed offset from the edge at which the slice
+port register captured its beat. The Trapani-RTD specification derives the
+offset, and how a clear beat counts, in section Record offset. It gives the
+credit loop in section Record credits and the edges of the spine's stations
+in section Latency.
 
 Testbench figures
 -----------------
@@ -379,7 +380,7 @@ The testbench prints these lines, which the sign-off goals read.
        over the workload's busy window, where one update every two cycles
        gives 0.5
    * - ``FIGURE latency_cycles N``
-     - largest over every beat of every slice, from the cell beat's accept to
-       the accept of its record's second beat
+     - largest over all beats of all slices, from the accept of the cell beat
+       to the accept of the second beat of its record
    * - ``FIGURE latency_spread_cycles N``
      - largest minus smallest latency over the same beats

@@ -1,14 +1,14 @@
-Model checking
-==============
+Trapani-RTD model checking
+==========================
 
 Two Murphi models check the parts of Trapani-RTD whose main job is ordering:
 the hole and credit protocol between the spine and a slice, and the slice's
 update pipeline with its single-port SRAM, forwarding and aging clears. Both
-models advance one ``core_clk`` edge per rule, so every register of the plan
-is a state variable and every station is a fixed delay. Everything the
-environment may do in a cycle (offer a beat, lower ``rec_ready``, let an
-aging tick arrive) is a nondeterministic choice of that rule. They are checked
-with rumur, and their findings are folded into the specification and the
+models advance one ``core_clk`` edge per rule. Each register of the plan is a
+state variable, and each station is a fixed delay. Whatever the environment
+may do in a cycle (offer a beat, lower ``rec_ready``, let an aging tick
+arrive) is a nondeterministic choice of that rule. The models are checked with
+rumur, and their findings are now part of the specification and the
 testbench.
 
 Running the models
@@ -21,9 +21,9 @@ property unreached, has no state count in its log or runs out of time fails
 the target. ``make -C formal model-mutant`` builds the seeded variants listed
 below and fails unless every one of them ends in an error trace. Logs and
 traces stay in ``build/formal/``. The models run outside CI and need the
-Debian package ``rumur`` (version 2025.02.02 was used).
+Debian package ``rumur``.
 
-.. list-table:: Results of ``make -C formal model``, rumur 2025.02.02, four threads
+.. list-table:: Results of ``make -C formal model`` with rumur 2025.02.02
    :header-rows: 1
 
    * - model
@@ -68,10 +68,10 @@ model also checks these properties:
 * The record slots held by the slice, the north band, the pipeline, the FIFO
   and the credit registers always add up to 12, and the north band never
   holds more than 8.
-* Record beats leave in update order, the two beats of a record back to back
-  (each update carries a tag modulo 2, so a swap or a single loss shows).
+* Record beats leave in update order, the two beats of a record back to back.
+  Each update carries a tag modulo 2, which shows a swap or a single loss.
 * While ``rec_ready`` has never been low, no record beat waits in the FIFO,
-  so every record leaves 11 edges after its beat was accepted.
+  and each record leaves 11 edges after its beat was accepted.
 * With ``rec_ready`` high throughout, a pending entry is committed or
   refreshed at the latest on the 24th edge after it was set, and a beat that
   stays offered is accepted at the latest on the 23rd edge. Both bounds are
@@ -85,9 +85,9 @@ model also checks these properties:
 Cover properties show that the FIFO fills to exactly 24 beats, that holes are
 committed and pass unused, that a pending entry waits for its reserve and that
 the north band runs out of credits. The full FIFO means that its depth has no
-slack. rumur's own liveness property (from every state some good state is
-reachable) was tried first. It is weaker than the bounds above and made the
-run eight times longer, so the bounds replaced it.
+slack. The built-in liveness property of rumur (from every state some good
+state is reachable) was tried first. It is weaker than the bounds above and
+made the run eight times longer, and the bounds replaced it.
 
 Pipeline model
 --------------
@@ -96,10 +96,10 @@ Pipeline model
 register with its aging tick, the one-entry skid, the read stage, the bank
 register, the merge and write-back, the SRAM table, the refresh-miss counters
 and pending bits, the registered priority encoder, ``in_pause``, the clear
-sequencer and the hole window. It has only the stall and the bypass of the
-plan: an update reads one edge late when an update read two edges before, and
-the bank register takes the merged word of the update that read one edge
-before when both name the same group.
+sequencer and the hole window. It has only the stall and the bypass that the
+plan states. An update reads one edge late when an update read two edges
+before, and the bank register takes the merged word of the update that read
+one edge before when both name the same group.
 
 The north band is reduced to its timing at the slice port. Beats arrive at
 most one every two edges and at least eight edges after a marker. After
@@ -109,21 +109,21 @@ arrive at any edge. Whether the four reserved record slots are free is a
 free choice, but never sooner than 7 edges after a commit, which the message
 model proves.
 
-A reference table is updated in slot order, so every update, clear beats
-included, is applied in the order in which it took its port slot. Each
-update carries the row that the reference gave it. The model checks:
+A reference table applies each update, clear beats included, in the order
+in which the update took its port slot. Each update carries the row that the
+reference gave it. The model checks these properties:
 
-* the merged row written back equals that row, so no update is lost and the
-  row that the reduction counts is the in-order row;
-* the table equals the reference in every group that no update in flight
-  names;
-* no update reads later than P+2, so its flags are registered by P+5 and
-  the record can leave at the fixed P+5 and P+6;
-* a clear is never committed for a block that had a beat after it expired
-  (review finding R2);
-* a block is never cleared twice without a beat between, and a block that had
-  no beat since reset is never cleared (R3);
-* a pending entry always has an expired counter.
+* The merged row written back equals that row. This shows that no update is
+  lost and that the row that the reduction counts is the in-order row.
+* The table equals the reference in each group that no update in flight
+  names.
+* No update reads later than P+2. Its flags are then registered by P+5, and
+  the record can leave at the fixed P+5 and P+6.
+* A clear is not committed for a block that had a beat after it expired
+  (review finding R2).
+* A block is not cleared twice without a beat between, and a block that had
+  no beat since reset is not cleared (R3).
+* A pending entry always has an expired counter.
 
 Cover properties show forwarding between two links in one group, from a beat
 into the first clear beat, from the last clear beat into a beat, an update in
@@ -146,15 +146,15 @@ specification.
 * A hole stays outstanding until that commit decision, not until the marker
   is captured (see the first finding below).
 * The slice grants a credit when, after any commit has taken its four slots,
-  more than four free slots are available, so exactly eight credits
+  more than four free slots are available. Exactly eight credits then
   circulate (see the second finding).
 * A beat with a link field of ``LINKS`` or more counts as an accepted beat
   for pacing and for the marker's distance, and takes no credit.
 * The encoder result is registered and recomputed at every edge. The commit
   uses that result and checks its pending bit again.
 * Beats and ticks act on the counters one edge after the port register
-  captures them. A beat and a tick at the same edge both act, and the beat's
-  own entry restarts at zero.
+  captures them. A beat and a tick at the same edge both act, and the entry
+  that the beat names restarts at zero.
 
 What the models leave out
 -------------------------
@@ -261,10 +261,10 @@ Each variant is one value of the ``MUTANT`` constant, which
 Bench tests from the counterexamples
 ------------------------------------
 
-Each counterexample above is a test of the top-level testbench. Edges are
-counted from the north band's accept (E0) as in the specification, the slice
-captures a beat at P = E0+2, and a clear beat's record is counted from its
-port slot.
+Each counterexample above is a test of the top-level testbench. Edges E0 and
+P are those of the Trapani-RTD specification, section Slice pipeline, and the
+record of a clear beat is counted from its port slot as in its section Record
+offset.
 
 .. list-table::
    :header-rows: 1

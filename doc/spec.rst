@@ -2,9 +2,9 @@ Trapani-RTD specification
 =========================
 
 Trapani-RTD holds the reachability table of one plane of a 192-link fabric
-element in ASAP7. Every reachability cell updates one link's bitmap for 256
-destinations. It enters on the north edge as four 76-bit beats, one for each
-group of 64 destinations, and every beat leaves on the south edge as a
+element in ASAP7. Each reachability cell updates the bitmap of one link for
+256 destinations. It enters on the north edge as four 76-bit beats, one for
+each group of 64 destinations, and each beat leaves on the south edge as a
 two-beat record for the forwarding engine. The first record beat is the
 link's new lane and the second flags the destinations that now have fewer
 usable links than a programmed threshold.
@@ -17,12 +17,12 @@ spine (``rtd_top``), which carries the input and output buses, the link state,
 the aging ticks and the AHB-Lite registers.
 
 ``LINKS`` is set once, at the first synthesis, to the allowed value (16 to 32
-in steps of four) whose slice comes nearest 25,000 cells, and it is never
-changed after that to move a count. It is 24 (section Size estimate), so a
-slice has six SRAMs and the chip has 192 links and 48 SRAMs. Sizes in this
-document are for ``LINKS`` = 24.
+in steps of four) whose slice comes nearest 25,000 cells. It is not changed
+after that to move a cell count. The value is 24 (section Size estimate),
+which gives six SRAMs for a slice and 192 links and 48 SRAMs for the chip.
+Sizes in this document are for ``LINKS`` = 24.
 
-The ports, the registers and what is seen at them are given in the
+The ports and registers, and what is seen at them, are specified in the
 Trapani-RTD interface document and are not repeated here.
 
 Slice pipeline
@@ -30,8 +30,8 @@ Slice pipeline
 
 Edges are ``core_clk`` rising edges. E0 is the edge at which the north band
 accepts a beat, that is the edge that ends the cycle in which ``cell_valid``
-and ``cell_ready`` were both high. P is the edge at which the slice's port
-register captures the beat, and R the edge at which the SRAMs capture its read
+and ``cell_ready`` were both high. P is the edge at which the port register of
+the slice captures the beat, and R the edge at which the SRAMs capture its read
 address.
 
 An update is an input beat or an aging clear beat, and both take the same
@@ -56,7 +56,7 @@ path through the slice.
      - the port register captures the beat
    * - R = P+1 or P+2
      - SRAMs
-     - every SRAM captures the read address through the issue multiplexer
+     - all SRAMs capture the read address through the issue multiplexer
    * - R+1
      - bank
      - each bank registers its 256-bit word beside its macro, or the forwarded
@@ -77,46 +77,46 @@ path through the slice.
      - slice band
      - the output register holds record beat 2 (the flags)
 
-The SRAM is single-port and has no write mask, so an update reads its whole
-256-bit word at R and writes it back at R+2. An update may read at R only if
-no update read at R−2, because that update writes at R. A beat that cannot
-read at P+1 waits in a one-entry skid register and reads at P+2. Two updates
-can therefore read on adjacent edges, and they then write on the next two,
+Because the SRAM is single-port and has no write mask, an update reads its
+whole 256-bit word at R and writes it back at R+2. An update may read at R
+only if no update read at R−2, because that update writes at R. A beat that
+cannot read at P+1 waits in a one-entry skid register and reads at P+2. Two
+updates can therefore read on adjacent edges and then write on the next two,
 which sustains one update every two cycles.
 
-When updates read at R−1 and R, the earlier one writes at R+1, after the later
-one has read the old word. If both name the same group, the later update's
-bank register for the written macro takes the earlier update's merged word at
-R+1 instead of the SRAM output. No other pair of updates overlaps, since an
-update that read at R−3 or before has written by R−1. The pair counts are
-taken from the merged row, so every record's flags include its own update and
-every update that arrived before it.
+The merged word is the bank register with the 64-bit lane of the link replaced
+by bits 63:0 of the beat, or by zeros for a clear. A pair count runs from 0 to
+8 (four bits), and the sum of the three pairs from 0 to 24 (five bits). Flag d
+is 1 when the sum for destination 64g+d is less than ``threshold``.
 
-The merged word is the bank register with the link's 64-bit lane replaced by
-the beat's bits 63:0, or by zeros for a clear. A pair count runs from 0 to 8
-(four bits), and the sum of the three pairs from 0 to 24 (five bits). Flag d is
-1 when the sum for destination 64g+d is less than ``threshold``.
+When updates read at R−1 and R, the earlier one writes at R+1, after the later
+one has read the old word. If both name the same group, the bank register of
+the later update for the written macro takes the merged word of the earlier
+update at R+1 instead of the SRAM output. No other pair of updates overlaps,
+since an update that read at R−3 or before has written by R−1. The pair counts
+are taken from the merged row. The flags of a record therefore include its
+update and all updates that arrived before it.
 
 Record offset
 ~~~~~~~~~~~~~
 
 An update that reads at P+1 has its flags at P+4, and one that reads at P+2
-has them at P+5. Every record must leave at the same offset, so beat 2 leaves
-at P+6, the first edge that suits both cases, and beat 1 one edge before it at
-P+5. The lane waits in a record register from the write edge, and the flag
-register holds its value until the output register takes it at P+6, because
-the next update's flags arrive at P+6 at the earliest. The north band never
-sends a slice beats on adjacent edges, so two records, at P and at P+2 or
-later, hold the output register at P+5, P+6 and P+7, P+8 and never overlap.
-A clear beat counts from the slot that it takes, as if it had been captured
-there.
+has them at P+5. All records must leave at the same offset. Beat 2 therefore
+leaves at P+6, the first edge that suits both cases, and beat 1 one edge
+before it at P+5. The lane waits in a record register from the write edge, and
+the flag register holds its value until the output register takes it at P+6,
+because the next update's flags arrive at P+6 at the earliest. Because the
+north band does not send a slice beats on adjacent edges, two records captured
+at P and at P+2 or later hold the output register at P+5 and P+6 and at P+7
+and P+8, and they do not overlap. A clear beat counts from the slot that it
+takes, as if it had been captured there.
 
 Latency
 ~~~~~~~
 
-Every station is a plain register and no bus stalls, so the latency is the
-count of registers on the path. Each slice's stations stand beside its own
-row (section Stations), so every slice has the same count.
+Because each station is a plain register and no bus stalls, the latency is
+the number of registers on the path. The stations of each slice stand beside
+its row (section Stations), which gives all slices the same number.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +146,8 @@ The second record beat is therefore accepted at E11. That is the latency
 given in the Trapani-RTD interface document, section Record bus and latency,
 and it leaves one cycle to the bound of 12. The spare cycle is kept for a
 second station on the longest hop, should the bus plan need one. Such a
-station would be added on that hop for every slice alike to keep the latency
-equal, and it lengthens the credit loop below by one edge, which then needs a
+station would be added on that hop for all slices alike to keep the latency
+equal. It would lengthen the credit loop below by one edge, which then needs a
 ninth granted credit and a thirteenth FIFO record.
 
 Record credits
@@ -155,17 +155,17 @@ Record credits
 
 The south band holds a record FIFO for each slice, and the north band may
 accept a beat only with a credit for a free record in it. Credits count records
-of two beats. The slice owns the count of free records (``free_records``), so
-that it can keep some back for aging clears.
+of two beats. The slice keeps the count of free records (``free_records``), so
+that it can hold some back for aging clears.
 
-A record's second beat is accepted at edge A. The south band's credit
-register goes high at A, the output station registers it at A+1 and drives
-``out_credit``, and the slice's grant register samples it at A+2, with no port
-register in between. At that edge the slice adds the returned record to
+The second beat of a record is accepted at edge A. The credit register of the
+south band goes high at A, the output station registers it at A+1 and drives
+``out_credit``, and the grant register of the slice samples it at A+2, with no
+port register in between. At that edge the slice adds the returned record to
 ``free_records`` and grants one credit if more than four records are free
 before the grant. The grant passes the input station at A+3 and reaches the
-north band's credit counter at A+4, and ``cell_ready``, registered from the
-same counter, is high in the cycle after. Taking A as E11 of the beat that
+credit counter of the north band at A+4, and ``cell_ready``, registered from
+the same counter, is high in the cycle after. Taking A as E11 of the beat that
 used the credit, one credit goes round this loop:
 
 .. list-table::
@@ -189,45 +189,122 @@ used the credit, one credit goes round this loop:
    * - E16
      - next beat accepted on this credit
 
-A credit therefore carries one beat every 16 edges, and the slice needs one
-beat every two edges, so 16 / 2 = 8 granted credits keep it busy. Four more
+A credit therefore carries one beat every 16 edges. At one beat every two
+edges the slice needs 16 / 2 = 8 granted credits to stay busy. Four more
 records are held back for an aging clear sequence, which makes four records
 and must be able to finish with ``rec_ready`` low (section Holes). The FIFO
 together with the ``rec_data`` register therefore holds 8 + 4 = 12 records,
-or 24 beats, for each slice. After the table clear ``free_records`` is 12 and
-the slice grants eight credits in eight cycles.
+or 24 beats, for each slice.
 
 The Trapani-RTD architecture, section Spine, estimated about 11 beats from the
 forward latency alone. The credit also spends five edges on its way back, and
 the clear reserve adds four records, which together give 24 beats.
 
 After a core reset (section Resets) both ends start again from the counts
-above.
+above. Once the table clear has ended, ``free_records`` is 12 and the slice
+grants eight credits in eight cycles.
+
+Spine
+-----
+
+North band
+~~~~~~~~~~
+
+The north band holds the port registers of the eight cell buses, one credit
+counter, one aging timer and one hole control for each slice, the link-state
+registers and mask, the configuration registers and the AHB-Lite slave. It
+raises ``cell_ready[k]`` from a register, under the rules of the Trapani-RTD
+interface document, section Cell bus.
+
+Link state is masked with the link enables at the pins and registered, and
+reaches each slice through its input station as ``link_usable``. Each
+threshold is registered in the north band and travels the same way. A change
+of link state or configuration therefore reaches all slices on the same edge.
+
+Beats whose link field is out of range are dropped in the north band, as the
+interface document gives in section Beats and records.
+
+Stations
+~~~~~~~~
+
+Each slice has one input station and one output station in the spine beside
+its pins, and the Trapani-RTD bus plan gives the buses that pass through them.
+The stations register these signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - station
+     - on the way down
+     - on the way up
+   * - input
+     - ``in_valid``, ``in_data``, ``link_usable``, ``threshold``,
+       ``aging_tick``, ``core_rst_n``
+     - ``in_credit``, ``in_pause``
+   * - output
+     - ``out_valid``, ``out_data``
+     - ``out_credit``
+
+Stations have no enables and no reset.
+
+South band
+~~~~~~~~~~
+
+The south band holds, for each slice, the record FIFO, the ``rec_data``
+register and the credit register. A record beat from the output station falls
+through an empty FIFO into the ``rec_data`` register at the next edge, and
+waits in the FIFO while ``rec_ready`` is low. The depth derived in section
+Record credits keeps the FIFO from overflowing.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave sits at the west end of the north band in the ``hclk``
+domain, and the registers themselves are in the ``core_clk`` domain. An access
+crosses by a four-phase handshake. The slave loads the address, write data and
+direction into holding registers and then raises its request. The core side
+serves the access, holds any read data, and raises its acknowledge. The slave
+completes the transfer when the synchronized acknowledge arrives, and drops
+its request. The request and acknowledge each cross through a two-stage
+``rtd_sync``.
+
+Because the holding registers have no reset and change only when a new access
+is loaded, a reset of either side cannot change what the other side is
+sampling. Each side starts a transfer only from the idle phase it sees. The
+slave raises a new request only while its synchronized acknowledge is low,
+and the core side acts only on a request edge that it has seen since its
+reset ended. After its reset the slave also waits a few cycles before its
+first request, so that an acknowledge to a request cut short by the reset has
+arrived and been seen first. A reset of either side can therefore cut a
+transfer short, but it cannot pair an old acknowledge with a new request.
 
 Aging
 -----
 
-Each slice keeps a two-bit refresh-miss counter and a pending bit for every
+Each slice keeps a two-bit refresh-miss counter and a pending bit for each
 link and 256-destination block, ``LINKS`` x 16 entries (384 at 24 links), and
 applies the aging rules of the Trapani-RTD interface document, section Aging.
-Beats and ticks act on the counters one edge after the slice's port register
-captures them.
+Beats and ticks act on the counters one edge after the port register of the
+slice captures them.
 
 The ticks come from the north band, which keeps one period timer for each
-slice, and a period of zero holds every timer at zero. The tick takes the same
-path as a beat: the north band register, the input station and the slice's
-port register. During a long stall on the record side the north band soon uses
-up its credits for that slice, so the timer stops and the stall ages nothing.
+slice, and a period of zero holds all timers at zero. The tick takes the same
+path as a beat, through the north band register, the input station and the
+port register of the slice.
 
 A block expires on the third tick after its last beat, which is between two
-and three aging periods of counted time. A link that refreshes every block at
-least once in two periods is therefore never cleared, and one that is silent
-for three periods always is. AGING_PERIOD has 24 bits, so the longest period is
-2^24 − 1 cycles, or 15.8 ms.
+and three aging periods of counted time. A link that refreshes each block at
+least once in two periods is therefore not cleared, and one that is silent
+for three periods always is. With 24 bits in AGING_PERIOD, the longest period
+is 2^24 − 1 cycles, or 15.8 ms.
 
 A log-depth priority encoder (``rtd_prio_enc``) registers the lowest pending
-entry, by the index link x 16 + block. Each of an entry's four clear beats
-takes an update slot, so one expired block costs four slots.
+entry, by the index link x 16 + block. Each of the four clear beats of an entry
+takes an update slot, and one expired block therefore costs four slots.
+
+During a long stall on the record side the north band soon uses up its
+credits for the slice. The timer then stops, and the stall ages nothing.
 
 Holes
 ~~~~~
@@ -243,29 +320,26 @@ document, section Holes. Inside the block it takes these steps:
    second, useless hole.
 #. ``in_pause`` passes the input station to the north band, which places the
    marker in its port register in the first slot that the interface allows.
-   Its hole control registers the request first, so with no beat in the way
-   the marker enters the port register two edges after the station has
-   passed the request on.
-#. The marker reaches the slice's port register at P_m like a beat. At the
-   next edge the slice decides. If the entry that the encoder holds is still
-   pending, the sequence is committed and takes four from ``free_records``.
-   If the entry is no longer pending, a beat refreshed it in the meantime and
-   the hole passes unused.
+   Its hole control registers the request first. With no beat in the way,
+   the marker therefore enters the port register two edges after the station
+   has passed the request on.
+#. The marker reaches the port register of the slice at P_m like a beat. At
+   the next edge the slice decides. If the entry that the encoder holds is
+   still pending, the sequence is committed and takes four from
+   ``free_records``. If the entry is no longer pending, a beat refreshed it in
+   the meantime and the hole passes unused.
 
 A tick registered in the north band at edge t acts on the counters at t+3,
-exactly like a beat accepted at t. A block that expires with it is registered
-by the encoder at t+4, ``in_pause`` rises at t+5 and the station passes it at
-t+6, so with no other entry pending and no beat in the way the marker is in
-the north band's port register at t+8. A marker can also carry an entry other
-than the one that asked for its hole, because the commit takes whatever the
-encoder holds at the decision. That entry's third tick can then be as late as
-two edges before the marker.
+in the same way as a beat accepted at t. A block that expires with it is
+registered by the encoder at t+4, ``in_pause`` rises at t+5 and the station
+passes it at t+6. With no other entry pending and no beat in the way, the
+marker is in the port register of the north band at t+8.
 
-The two-edge gap before the marker keeps the first clear's record clear of the
-previous beat's record, and the eight edges after it make room for the four
-clears at one every two edges. For example, under full load with beats
-accepted at edges 0, 2 and 4 and a hole requested meanwhile, the marker takes
-the next beat's slot:
+The two-edge gap before the marker keeps the record of the first clear apart
+from the record of the previous beat, and the eight edges after it make room
+for the four clears at one every two edges. For example, under full load with
+beats accepted at edges 0, 2 and 4 and a hole requested meanwhile, the marker
+takes the next beat's slot:
 
 .. list-table::
    :header-rows: 1
@@ -284,85 +358,29 @@ the next beat's slot:
      - next beat
      - 25
 
-The four reserved records are never granted, and the slice asks for a hole
-only while they are free. The clears can therefore always run, even with
-``rec_ready`` low and every granted credit in use, and they never wait for
+A marker can also carry an entry other than the one that asked for its hole,
+because the commit takes whatever the encoder holds at the decision. The third
+tick of that entry can then be as late as two edges before the marker.
+
+The four reserved records are not granted, and a hole is requested only while
+they are free (step 1). The clears can therefore always run, even with
+``rec_ready`` low and all granted credits in use, and they do not wait for
 credits parked in the north band. After a sequence the slice grants no new
 credit until its four records have come back.
-
-Spine
------
-
-North band
-~~~~~~~~~~
-
-The north band holds the port registers of the eight cell buses, one credit
-counter, one aging timer and one hole control for each slice, the link-state
-registers and mask, the configuration registers and the AHB-Lite slave. It
-raises ``cell_ready[k]`` from a register, under the rules of the Trapani-RTD
-interface document, section Cell bus.
-
-Beats whose link field is out of range are dropped here, as the interface
-document gives in section Beats and records. Link state is masked with the link
-enables at the pins and registered, and reaches every slice through its input
-station as ``link_usable``. Each threshold is registered in the north band and
-travels the same way. A change of link state or configuration therefore reaches
-all slices on the same edge.
-
-Stations
-~~~~~~~~
-
-Each slice has one input station and one output station in the spine beside
-its own pins, and the Trapani-RTD bus plan gives the buses that pass through
-them. The input station registers ``in_valid``, ``in_data``,
-``link_usable``, ``threshold``, ``aging_tick`` and ``core_rst_n`` on the way
-down, and ``in_credit`` and ``in_pause`` on the way up. The output station
-registers ``out_valid`` and ``out_data`` on the way down and ``out_credit`` on
-the way up. Stations have no enables and no reset.
-
-South band
-~~~~~~~~~~
-
-The south band holds, for each slice, the record FIFO, the ``rec_data``
-register and the credit register. A record beat from the output station falls
-through an empty FIFO into the ``rec_data`` register at the next edge, and
-waits in the FIFO while ``rec_ready`` is low. The FIFO is sized as derived in
-section Record credits, so it never overflows.
-
-Register handshake
-~~~~~~~~~~~~~~~~~~
-
-The AHB-Lite slave sits at the west end of the north band in the ``hclk``
-domain, and the registers themselves are in the ``core_clk`` domain. An access
-crosses by a four-phase handshake. The slave loads the address, write data and
-direction into holding registers and then raises its request. The core side
-serves the access, holds any read data, and raises its acknowledge. The slave
-completes the transfer when the synchronized acknowledge arrives, and drops
-its request.
-
-The holding registers have no reset and change only when a new access is
-loaded, so a reset of either side can never change what the other side is
-sampling. Each side starts a transfer only from the idle phase it sees. The
-slave raises a new request only while its synchronized acknowledge is low,
-and the core side acts only on a request edge that it has seen since its own
-reset ended. After its own reset the slave also waits a few cycles before its
-first request, so that an acknowledge to a request cut short by the reset has
-arrived and been seen first. A reset of either side can therefore cut a
-transfer short, but it never pairs an old acknowledge with a new request. The
-request and acknowledge each cross through a two-stage ``rtd_sync``.
 
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` each pass a three-stage ``rtd_reset_sync``
-at the west end of the north band. A pulse of any length clears the chain and
-so lasts at least three edges at its output. All other logic uses synchronous
-resets, because ASAP7's scan flops have no asynchronous reset.
+``core_rst_n`` and ``hresetn`` each pass a three-stage ``rtd_reset_sync`` at
+the west end of the north band. A pulse of any length clears the chain and
+therefore lasts at least three edges at its output. All other logic uses
+synchronous resets, because ASAP7's scan flops have no asynchronous reset.
 
 The synchronized core reset runs through a north band register, the input
-station and one slice port register before it reaches the slice's logic. The
-spine's own core logic takes it through a local pipeline of the same three
-registers. Every core flop therefore enters and leaves reset on the same edge.
+station and one slice port register before it reaches the logic of the slice.
+The core logic of the spine takes it through a local pipeline of the same
+three registers. All core flops therefore enter and leave reset on the same
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -371,17 +389,17 @@ registers. Every core flop therefore enters and leaves reset on the same edge.
    * - reset
      - effect
    * - core reset alone
-     - The spine's core side and all slices are reset. Every beat, record and
-       credit in flight is discarded, including the second beat of a record
+     - The spine's core side and all slices are reset. All beats, records and
+       credits in flight are discarded, including the second beat of a record
        whose first beat was accepted. The configuration registers and
        counters take their reset values. When the reset ends, each slice
        writes zeros to all 64 words of all its SRAMs in parallel (64 cycles)
        and only then grants credits. ``cell_ready`` and ``rec_valid`` are low
        from the edge at which the core logic enters reset until the clear has
-       ended and credits have arrived, and no slice raises ``in_pause`` or
-       ``out_valid`` in that time, so no port accepts a transfer. The spine's
-       core side counts the same 64 cycles and answers AHB accesses with
-       ERROR until they end.
+       ended and credits have arrived. No slice raises ``in_pause`` or
+       ``out_valid`` in that time. As a result, no port accepts a transfer.
+       The spine's core side counts the same 64 cycles and answers AHB
+       accesses with ERROR until they end.
    * - AHB reset alone
      - Only the slave and its side of the handshake are reset. The
        configuration keeps its values and traffic continues. An access whose
@@ -393,9 +411,8 @@ registers. Every core flop therefore enters and leaves reset on the same edge.
      - Each behaves as above. An access is answered only once the core side
        has left its reset and clear.
 
-A synchronous reset needs clock edges, so ``rtd_clock_gate`` opens while its
-domain is in reset as well as on its enable. Registers behind a gate are
-therefore reset like all others.
+Registers behind a clock gate are reset like all others (section Clock
+gating).
 
 Clocks and modes
 ----------------
@@ -417,33 +434,34 @@ Clocks and modes
      - 10 ns
      - the AHB-Lite slave and its side of the handshake
 
-The required 1.0625 GHz is a period of 0.9412 ns. We use 0.941 ns, which is
-1.0627 GHz and so just above the required rate. The two clocks are
-asynchronous in both modes. In the shift mode ``scan_en`` is 1, and since no
-chain crosses a clock domain, no shift path runs between the clocks.
+The required 1.0625 GHz is a period of 0.9412 ns. We use 0.941 ns
+(1.0627 GHz), just above the required rate. The two clocks are asynchronous in
+both modes. In the shift mode ``scan_en`` is 1. Because no chain crosses a
+clock domain (section Scan), no shift path runs between the clocks.
 
 Clock tree
 ~~~~~~~~~~
 
 The ``core_clk`` pin is on the west edge at mid-height, beside the plain
-channel between rows 1 and 2. A trunk runs from it to the spine's center and
-then north and south along the spine, and taps it at each row for the two
-slice clock pins (at the middle of their spine edges) and that row's stations.
-The slices hang on their row's tap, those of the inner rows behind a short
-chain of delay buffers. Clock tree synthesis sizes each chain from the
-slice's timing view, so that the slice's registers come 55 ps ahead of the mean
+channel between rows 1 and 2. A trunk runs from it to the center of the spine
+and then north and south along the spine, and taps it at each row for the two
+slice clock pins (at the middle of their spine edges) and the stations of that
+row. The slices hang on the tap of their row, those of the inner rows behind a
+short chain of delay buffers. Clock tree synthesis sizes each chain from the
+timing view of the slice, so that its registers come 55 ps ahead of the mean
 arrival at the top's registers in the placement estimate. That estimate puts
-the trees below the taps too slow, and once routed and extracted every slice's
-port registers come at most 37 ps after its stations at SS (run record 017).
+the trees below the taps too slow. Once routed and extracted, the port
+registers of each slice come at most 37 ps after its stations at SS (run
+record 017).
 
-Before the tree is built, every clock gate of the top whose registers spread
+Before the tree is built, each clock gate of the top whose registers spread
 wider than 40 um is split into copies, one at the middle of each group of its
-registers. The tree then reaches each copy about as late as a register, and a
-gate's enable keeps the cycle that the port budgets leave it: the north ports'
-beat gates take their enable from the cell ports (run record 023). After
-routing, the ECO brings the port registers' clocks toward their mean, by
-sizing the tree's buffers and gates and by delay buffers in front of early
-branches (run record 019).
+registers. The tree then reaches each copy about as late as a register, and the
+enable of a gate keeps the cycle that the port budgets leave it. The beat
+gates of the north ports take their enable from the cell ports (run record
+023). After routing, the ECO brings the clocks of the port registers toward
+their mean, by sizing the buffers and gates of the tree and by delay buffers
+in front of early branches (run record 019).
 
 Inside a slice the tree runs from the clock pin to the band, the banks and the
 pair channels. The SRAM clock pins are tapped about 40 ps ahead of their bank
@@ -460,14 +478,17 @@ Clock gating
 Wide registers that load on a shared enable are clock-gated through
 ``rtd_clock_gate``. Among them are the bank registers, the pair counts and
 flags, the record register, the aging counters of each link, each record FIFO
-entry, the configuration registers and the counters. The gate opens during
-its domain's reset (section Resets), and its SE pin is tied to ``scan_en`` so
-that every flop shifts.
+entry, the configuration registers and the counters. Because a synchronous
+reset needs clock edges, the gate opens while its domain is in reset as well
+as on its enable (section Resets). Registers behind a gate are therefore reset
+like all others. The SE pin of the gate is tied to ``scan_en`` so that all
+flops shift.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Every exception is listed here with its reason. There are no multicycle paths.
+All exceptions are listed here with their reasons. There are no multicycle
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -490,38 +511,40 @@ Every exception is listed here with its reason. There are no multicycle paths.
        capture is not timed, because the tester leaves at least one shift
        period after it.
    * - ``scan_in``, ``scan_out`` in func
-     - The slice hop's share as input and output delay (section Top ports).
-       A false path would leave the first flop of each chain without a
+     - 30% of the chain's clock period as input and output delay (section
+       Top ports), as a slice hop gets. A false path would leave the first flop of each chain without a
        constrained endpoint.
 
 Timing budgets
 --------------
 
 Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, and power is
-estimated at TT. Setup uncertainty is 28 ps and hold uncertainty 8 ps on every
-clock in both modes. Cells and nets are derated by 5% early and late, and
+estimated at TT. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both
+clocks in both modes. Cells and nets are derated by 5% early and late, and
 cells that have only a typical view, the SRAMs among them, by 10%. At most 25%
 of the cells of each level are SLVT.
 
 Port budgets are given as the delay outside the level. They count from the
 mean clock arrival at the level's port registers, since the neighbours share
-the same clock, and the minimum outside delay is 0. Every port of both levels
-is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+the same clock, and the minimum outside delay is 0. Each port of both levels
+is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. Because the
+budgets count from the mean, the clock must reach each port register within 5%
+of the period of that mean (47.05 ps for ``core_clk``).
 
 SRAM access
 ~~~~~~~~~~~
 
 The SRAM's only timing view is typical (0.7 V, 25 C), with a 218 ps access and
 a 50 ps setup and hold. We design with an SS estimate. The PDK's cells are
-about 1.43 times slower at SS than at TT, and we add 5%, so the access is
-218 x 1.43 x 1.05 = 327 ps, about 330 ps. This figure, and every figure that
-rests on the SRAM view, is an estimate.
+about 1.43 times slower at SS than at TT, and with 5% added the access is
+218 x 1.43 x 1.05 = 327 ps, about 330 ps. This figure, and all figures that
+rest on the SRAM view, are estimates.
 
-Static timing sees 218 x 1.1 = 240 ps, which is about 90 ps short. Every SRAM
+Static timing sees 218 x 1.1 = 240 ps, which is about 90 ps short. Each SRAM
 read path must therefore show at least 90 ps of slack in static timing.
 Likewise the setup at SS is about 50 x 1.43 x 1.05 = 75 ps against the 55 ps
-that static timing uses, so paths into the SRAMs (address, write data,
-enables) keep at least 20 ps of slack.
+that static timing uses. Paths into the SRAMs (address, write data, enables)
+therefore keep at least 20 ps of slack.
 
 Top ports
 ~~~~~~~~~
@@ -547,8 +570,11 @@ The top's functional budgets come from the requirements.
    * - AHB-Lite, every port but ``hclk``
      - 800 ps
      - 3.0 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` of the ``core_clk`` chains
      - 282 ps
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out`` of the ``hclk`` chain
+     - 600 ps
      - 3.0 ns
    * - ``scan_en``
      - constant 0
@@ -560,19 +586,19 @@ The top's functional budgets come from the requirements.
 Slice ports
 ~~~~~~~~~~~
 
-Every slice input is driven by a station register in the spine beside the
-slice's pins and captured by a port register in the slice's band, and every
+Each slice input is driven by a station register in the spine beside the
+slice's pins and captured by a port register in the slice's band, and each
 output is driven by a slice register and captured by a station register. The
 hop is one cycle, 941 − 28 = 913 ps after uncertainty, and we split it between
 the levels.
 
-The outside part holds the station's clock-to-output (about 115 ps at SS for
-``SDFHx1_ASAP7_75t_R`` with a 40 ps clock slew and 6 fF, from the PDK's library
-tables), a buffered wire between the station and the pin, and the skew between
-the station and the slice's port registers. For an output it holds the same
-wire and skew and the station's setup (about 45 ps). We give each side 30% of
-the period, 282 ps. That leaves the slice 631 ps between its pins and its own
-registers, which stand in the band beside the pins.
+For an input, the outside part holds the station's clock-to-output (about
+115 ps at SS for ``SDFHx1_ASAP7_75t_R`` with a 40 ps clock slew and 6 fF, from
+the PDK's library tables), a buffered wire between the station and the pin,
+and the skew between the station and the slice's port registers. For an
+output it holds the same wire and skew and the station's setup (about 45 ps).
+We give each side 30% of the period, 282 ps. That leaves the slice 631 ps
+between its pins and its registers, which stand in the band beside the pins.
 
 .. list-table::
    :header-rows: 1
@@ -595,11 +621,12 @@ registers, which stand in the band beside the pins.
      - constant 0
      - constant 1
 
-The requirements give no shift budgets, so we set them. The tester gets 30% of
-the 10 ns period at the top's pins. A slice's scan ports are wired straight to
-top pins, so the slice's outside part is the tester's 3.0 ns plus up to 2.0 ns
-of wire across the top, 5.0 ns. Every chain stays inside one level, and the
-only shift paths that cross a level boundary are these pin connections.
+The requirements give no shift budgets, and we set them here. The tester gets
+30% of the 10 ns period at the top's pins. The scan ports of a slice are wired
+straight to top pins, and the outside part of the slice is therefore the
+3.0 ns of the tester plus up to 2.0 ns of wire across the top, 5.0 ns. Because
+each chain stays inside one level (section Scan), these pin connections are
+the only shift paths that cross a level boundary.
 
 Flat timing of the top with all eight slices, with extracted parasitics of
 both levels, must meet the same clocks, uncertainties and derates in both
@@ -611,20 +638,20 @@ Floorplan
 Slice
 ~~~~~
 
-We describe the slice in its own frame (R0), in which the pins are on the west
-edge. The east column's instances use it as it is, and the west column's are
-mirrored about the vertical axis (MY), so that every slice's pins face the
-spine.
+We describe the slice in its frame (R0), in which the pins are on the west
+edge. The instances of the east column use it as it is, and those of the west
+column are mirrored about the vertical axis (MY), so that the pins of all
+slices face the spine.
 
 The six macros stand in three rows of facing pairs in the east part of the
-slice. Pair p (macros 2p and 2p+1) is in row p from the north, so the middle
-pair channel is in row 1. In each row the odd macro is flush with the east
-edge in R0, with its pins facing west, and the even macro is mirrored (MY) so
-that its pins face east. Both pin edges then face a shared bank channel, which
-holds both bank units and the pair's count logic. The rows are flush with the
-north and south edges. The band next to the pins, along the whole west edge,
-holds the port registers, the skid register, the issue logic, aging, the
-credits and the record output.
+slice. Pair p (macros 2p and 2p+1) is in row p from the north, and the middle
+pair channel is therefore in row 1. In each row the odd macro is flush with
+the east edge in R0, with its pins facing west, and the even macro is mirrored
+(MY) so that its pins face east. Both pin edges then face a shared bank
+channel, which holds both bank units and the pair's count logic. The rows are
+flush with the north and south edges. The band next to the pins, along the
+whole west edge, holds the port registers, the skid register, the issue logic,
+aging, the credits and the record output.
 
 The macro is 33.25 by 46.8 um, 1,556.1 um², and the six come to 9,336.6 um².
 Utilization is the standard-cell area (taps and buffers included, fill and
@@ -675,24 +702,25 @@ run record 003 unless another run is named.
      - 53.1% (run record 020)
 
 In the layout the macro rows stand a whole number of rows apart, which keeps
-every SRAM pin on an M4 track.
+all SRAM pins on M4 tracks.
 
 Each macro has its 256 read pins and 256 write pins on consecutive M4 tracks
-of its pin edge, the write pins 19.5 um above the read pins. Every bit runs
-from its read pin to the bank register and back to its write pin, so each
-macro's half of the channel carries at least 256 vertical wires over that
-distance. A 15 um half has 416 M3 and 312 M5 tracks, 364 at a 0.5 adjustment,
-which leaves room for the lane, address and count wires. A 24 um channel would
-give 291 tracks per half and leave almost nothing. The channel is therefore
-30 um, and the bank channel is the first thing judged at global route.
+of its pin edge, the write pins 19.5 um above the read pins. Each bit runs
+from its read pin to the bank register and back to its write pin. The half of
+the channel beside each macro therefore carries at least 256 vertical wires
+over that distance. A 15 um half has 416 M3 and 312 M5 tracks, 364 at a 0.5
+adjustment, which leaves room for the lane, address and count wires. A 24 um
+channel would give 291 tracks per half and leave almost nothing. The channel
+is therefore 30 um, and the bank channel is the first thing judged at global
+route.
 
 The three bank channels form one column, free of macros from north to south.
 Each pair channel counts its eight lanes, the north and south pair counts run
-to the middle channel on M3 and M5, and only the 64 flags run west to the
-band. The address, the write lane and control run east through the gaps, and
-the flags west. Because the macros block M1 to M4, the gaps are the only
-horizontal paths through the slice. The farthest macro is about one slice
-width from the pins, and its read path stays inside its own channel.
+to the middle channel, and only the 64 flags run west to the band. The
+address, the write lane and control run east through the gaps. Because the
+macros block M1 to M4, the gaps are the only horizontal paths through the
+slice. The farthest macro is about one slice width from the pins, and its
+read path stays inside its channel.
 
 .. list-table::
    :header-rows: 1
@@ -720,12 +748,12 @@ width from the pins, and its read path stays inside its own channel.
      - MY, R0
 
 Positions are the lower left corners at the estimated outline, and follow the
-outline when it is derived again. Each macro has a 2 um keep-out on every edge
+outline when it is derived again. Each macro has a 2 um keep-out on each edge
 that faces standard cells and none on an edge flush with the slice's boundary.
-Every strip of rows beside a macro (band, channel and gaps) is at least 14 um
+Each strip of rows beside a macro (band, channel and gaps) is at least 14 um
 wide, so that its rows get well taps.
 
-Every slice pin is on M4 on the spine-facing edge. The beat, link-state,
+All slice pins are on M4 on the spine-facing edge. The beat, link-state,
 configuration and credit pins are in the north half, the record pins in the
 south half, and the clock pin at the middle, where the spine's tap meets it.
 
@@ -734,12 +762,12 @@ Top
 
 From north to south the top has a full-width north band, four rows of slice
 pairs with plain channels between the rows, and a full-width south band. The
-spine runs down the middle between the slice columns, and each row's stations
-sit in it beside that row's slice pins. Row r holds ``u_slice_r`` in the west
-column (MY) and ``u_slice_{r+4}`` in the east column (R0).
+spine runs down the middle between the slice columns, and the stations of each
+row sit in it beside the slice pins of that row. Row r holds ``u_slice_r`` in
+the west column (MY) and ``u_slice_{r+4}`` in the east column (R0).
 
 The worst horizontal cut through the spine is just above the first row's
-stations, where every downward bus still runs together.
+stations, where all downward buses still run together.
 
 .. list-table::
    :header-rows: 1
@@ -763,11 +791,11 @@ stations, where every downward bus still runs together.
      - 880 (952 at ``LINKS`` = 32)
 
 The buses run on M5 and M7, whose pitches are 0.048 and 0.064 um. At a 0.5
-adjustment they give 10.4 + 7.8 = 18.2 tracks per micron, so the cut needs at
-least 880 / 18.2 = 48 um. We make the spine 60 um wide, 1,094 tracks, so that
-the cut uses 80% of them (87% at ``LINKS`` = 32) and the rest serves the M5
-power straps and the stations' pin access. The spine is sized before any bus
-is routed over a slice.
+adjustment they give 10.4 + 7.8 = 18.2 tracks per micron, and the cut
+therefore needs at least 880 / 18.2 = 48 um. We make the spine 60 um wide,
+1,094 tracks, so that the cut uses 80% of them (87% at ``LINKS`` = 32) and the
+rest serves the M5 power straps and the stations' pin access. The spine is
+sized before any bus is routed over a slice.
 
 The laid-out figures in the table are those of run records 012 to 015.
 
@@ -811,52 +839,66 @@ The laid-out figures in the table are those of run records 012 to 015.
 The 10 um channels are an upper bound, and the layout places the slices
 closer. The south band grew to the area that the measured FIFOs needed.
 
-The north band's flops (section Size estimate), the AHB slave and its registers
-among them, fill about a quarter of its area with their logic. Its height is
-set by its wiring rather than its cells. About 440 bits arrive from the pins on
-each side of the spine, and 25 um of M4 and M6 gives 456 tracks at a 0.5
-adjustment, which is too tight with the band's own wiring. The slices leave M6
-and M7 free, so the buses from the outer pins run over the top row's slices on
-M6 and M7 instead of widening the band.
+The flops of the north band (section Size estimate), the AHB slave and its
+registers among them, fill about a quarter of its area with their logic. Its
+height is set by its wiring rather than its cells. About 440 bits arrive from
+the pins on each side of the spine, and 25 um of M4 and M6 gives 456 tracks at
+a 0.5 adjustment, which is too tight once the wiring of the band itself is
+added. Because the slices leave M6 and M7 free, the buses from the outer pins
+run over the slices of the top row on M6 and M7 instead of widening the band.
 
 The south band holds the eight record FIFOs of section Record credits. Their
 flops (section Size estimate) take 5,319 um² as ``SDFHx1_ASAP7_75t_R``. With
 read multiplexers and write enables estimated at a quarter of that again,
-6,650 um² at 53% across 310.3 um needs a band of 41 um. The band's height is set
-again from the first synthesis of the top.
+6,650 um² at 53% across 310.3 um needs a band of 41 um. The height of the band
+is set again from the first synthesis of the top.
 
-The longest hops are from the north band to the fourth row's stations and from
-the first row's stations to the south band, each about 700 um along the spine
-plus up to 150 um across a band, in one cycle. The Trapani-RTD bus plan gives
-each spine bus its stations, layer pair, repeater spacing and any
+The longest hops are from the north band to the stations of the fourth row and
+from the stations of the first row to the south band, each about 700 um along
+the spine plus up to 150 um across a band, in one cycle. The Trapani-RTD bus
+plan gives each spine bus its stations, layer pair, repeater spacing and any
 feedthroughs.
 
 Pins
 ~~~~
 
-The cell buses and the link state enter on the north edge and the records
-leave on the south edge, spread over the whole edge on M5 and M7. The AHB-Lite
-pins, ``hclk``, ``hresetn`` and ``core_rst_n`` are at the north end of the
-west edge beside the AHB slave. ``core_clk`` is at mid-height of the west
-edge. The scan pins of slice k's chains are on the west edge at the height of
-slice k's row, those of the spine's chains near the bands, and ``scan_en`` at
-mid-height. West edge pins are on M4 and M6.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - pins
+     - place
+   * - cell buses, link state
+     - north edge, spread over the whole edge
+   * - records
+     - south edge, spread over the whole edge
+   * - AHB-Lite, ``hclk``, ``hresetn``, ``core_rst_n``
+     - north end of the west edge, beside the AHB slave
+   * - ``core_clk``, ``scan_en``
+     - west edge, mid-height
+   * - scan pins of the chains of slice k
+     - west edge, at the height of the row of slice k
+   * - scan pins of the chains of the spine
+     - west edge, near the bands
+
+The north and south pins are on M5 and M7, and the west edge pins on M4 and
+M6.
 
 Power
 -----
 
 Static IR drop is at most 3% of the supply on each rail, shared as 0.5% inside
-a slice and 2.5% in the top, because the drops of the two levels add. Every
-SRAM counts at 5 mW, 30 mW per slice and 240 mW in all, and the cells count with
-the workload's activity. Supply wiring stays at or below M5 in the slice and
-M9 in the top.
+a slice and 2.5% in the top, because the drops of the two levels add. Each
+SRAM counts at 5 mW, 30 mW per slice and 240 mW in all, and the cells count
+with the workload's activity. Supply wiring stays at or below M5 in the slice
+and M9 in the top.
 
 A slice has M1 and M2 follow-pin rails and vertical M5 straps over its whole
 area, 0.12 um wide at a 5.4 um pitch for each rail. Over the macros the straps
 also tie the SRAMs' M4 power pins. The M5 straps are the slice's power pins.
 
 The top has its own rails and M5 straps in the bands and the spine. Its
-horizontal M6 straps cross the whole outline and take vias down to every slice
+horizontal M6 straps cross the whole outline and take vias down to each slice
 strap that they cross. Vertical M7, horizontal M8 and vertical M9 straps stand
 above them. The straps are:
 
@@ -891,10 +933,10 @@ over them. M6 and M7 are therefore three times as dense over the inner rows
 only.
 
 The grid is fed at bump landing points on M9, 50 um apart for each rail, each
-a 16 um pad that feeds the M9 under it. It is not fed along all its straps, so
-the drop is a real figure. With 1.6 um M8 and M9 straps at a 12.5 um pitch,
-half of the top's drop was lost between the bumps and the slices, 10 to 15 mV
-(run record 018), which set the widths above.
+a 16 um pad that feeds the M9 under it. The grid is not fed along all its
+straps, which keeps the computed drop realistic. With 1.6 um M8 and M9 straps
+at a 12.5 um pitch, half of the top's drop was lost between the bumps and the
+slices, 10 to 15 mV (run record 018), which set the widths above.
 
 Routing layers
 --------------
@@ -909,8 +951,8 @@ Scan
 ----
 
 Scan is full scan with SDFH flops. Each chain holds the flops of one clock
-domain and of one level, holds at most 2,500 flops, and never ends on a
-synchronizer's first stage. The two reset synchronizers keep their
+domain and of one level, holds at most 2,500 flops, and does not end on
+the first stage of a synchronizer. The two reset synchronizers keep their
 asynchronous clear and stay out of the chains.
 
 .. list-table::
@@ -930,10 +972,11 @@ asynchronous clear and stay out of the chains.
      - the spine's ``hclk`` flops
      - a few hundred
 
-The estimates per chain divide the flop counts of section Size estimate. The
+The estimates per chain divide the flop counts of section Size estimate, and
+the Trapani-RTD integration notes, section Scan, give the chains as laid out. The
 scan flops are swapped in after the floorplan and the chains stitched by
 location after global placement. The SRAMs' ``ce_in`` and ``we_in`` are held
-off while ``scan_en`` is 1, so shifting never changes the table, and a
+off while ``scan_en`` is 1, which keeps the table unchanged during a shift. A
 functional reset must follow any shift.
 
 Size estimate
@@ -978,9 +1021,9 @@ about twice its planned 15,000 cells. Most of that is the 24-beat record FIFO.
 The first synthesis of the slice at every allowed ``LINKS`` value (run record
 001) did not separate 24 from 28, because their order changed twice with the
 port budgets and the last RTL edits. The 25,000 cells of the requirements are
-counted as placed (215,000 = 8 x 25,000 + 15,000), so we compare the placed
-counts below, which put 24 nearer. We keep 24, which also keeps six SRAMs in
-three facing pairs.
+counted as placed (215,000 = 8 x 25,000 + 15,000), and we therefore compare
+the placed counts below, which put 24 nearer. We keep 24, which also keeps six
+SRAMs in three facing pairs.
 
 .. list-table::
    :header-rows: 1
@@ -1004,19 +1047,25 @@ Model check
 
 The message protocol between the spine and one slice (beats, markers, credits,
 holes and records) and the slice's update pipeline are model-checked with
-``make model``, cycle by cycle as above. The models check that record slots
-are conserved, that the north band never holds the clear reserve, that records
-leave in update order, that no FIFO overflows, that no beat falls in a hole or
-collides with a clear, that a pending entry is committed and an offered beat
-accepted within a bounded time while ``rec_ready`` is high, and that no update
-slot is lost under sustained load. Both models pass, and every deliberately
-broken variant ends in an error trace. The runs, what each model leaves out
-and what it found are recorded in the Trapani-RTD model checking document.
+``make model``, cycle by cycle as above. The models check these properties:
+
+* Record slots are conserved.
+* The north band never holds the clear reserve.
+* Records leave in update order.
+* No FIFO overflows.
+* No beat falls in a hole or collides with a clear.
+* A pending entry is committed, and an offered beat accepted, within a
+  bounded time while ``rec_ready`` is high.
+* No update slot is lost under sustained load.
+
+Both models pass, and each deliberately broken variant ends in an error
+trace. The runs, what each model leaves out and what it found are recorded in
+the Trapani-RTD model checking document.
 
 Two rules of this specification were settled by the models. They are how long
 a hole stays outstanding (section Holes) and the grant rule that lets eight
 credits circulate (section Record credits). The models also show that the
-record FIFO fills to exactly its depth, so the depth has no slack.
+record FIFO fills to its full depth, which leaves the depth no slack.
 
 Status
 ------
@@ -1027,7 +1076,7 @@ as an ECO, with a patch under ``eco/`` that make applies to a copy and a
 sign-off configuration of its own, so that make still rebuilds the frozen
 design.
 
-The outlines, band heights and SRAM timing above were derived before layout
-and are estimates. Measured figures are kept in the run records, each with the
-run that made it, and figures that rest on the SRAM's typical view stay
-estimates after layout.
+The outlines and band heights above were derived before layout and are
+estimates. The SRAM timing and the figures that rest on it remain estimates
+after layout (section SRAM access). Measured figures are kept in the run
+records, each with the run that made it.
