@@ -298,9 +298,10 @@ Unused bits read 0 and are ignored on writes.
 The counters wrap at 2^32. A read returns a snapshot taken when the core side
 serves the access.
 
-A configuration change reaches the slices through the same registers as link
-state. An update in flight at that moment may use the old or the new value.
-Which one is not specified, and all later updates use the new one.
+A change of ``link_state`` and a configuration change reach the slices
+through the same registers. An update in flight at that moment may use the old
+or the new value. Which one is not specified, and all later updates use the
+new one.
 
 Resets
 ------
