@@ -243,27 +243,23 @@ band, where the buses run to their lanes (see the picture in run record 014).
      - 400 (34%)
      - 217 (26%)
 
-The routed check passes all 24 buses of the same top, and of the top signed
-off in run record 024.
+The routed check passes all 24 buses of the same top (run record 017) and of
+the released top (run record 025), whose results are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 36
+   :widths: 20 80
 
    * - rule
-     - result, run record 017
-     - result, run record 024
+     - result, run record 025
    * - stations
-     - all stations in place
      - all stations in place
    * - layer pair
      - between 97.5% and 99.7% of each bus's wire on its pair
-     - between 97.5% and 99.7% of each bus's wire on its pair
    * - repeater spacing
-     - longest hop wire 105.3 um on the buses planned at 100 um (the records
-       of slice 7, inside the check's margin) and 132.3 um on those planned at
-       150 um
-     - longest hop wire 126.8 um, on the records of slice 0
+     - longest hop wire 99.4 um on the buses planned at 100 um (the cells of
+       slice 6) and 126.8 um on those planned at 150 um (the records of
+       slice 0)
 
 In run record 016 four buses had a wire of 112 to 128 um, where the setup
 repair took out a repeater next to a station. The flow now gives those hops a

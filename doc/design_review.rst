@@ -79,7 +79,7 @@ named by their ``+test`` argument, and layout runs by their run records.
        Top).
      - The worst-cut map of run record 014, and the cut at global route and
        the routed bus-plan check (``make top-bus-check``) of run records 017
-       and 024 (Trapani-RTD bus plan, section Routed result)
+       and 025 (Trapani-RTD bus plan, section Routed result)
    * - R8
      - A one-cycle ``hresetn`` pulse during a read dropped the request while
        the old acknowledge was still in the synchronizer. Each following read

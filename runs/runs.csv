@@ -36,3 +36,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,top,final,14.6,0,5.1,,0,,,"variant 3: DC clock gates barred, 15 wide gates split into 21 copies, port clocks balanced with delay buffers; flow's extraction; port registers within 18.4 ps"
 024,slice,signoff,86.3,0,10.3,,0,3514,24428,"SIGNOFF PASS under the freeze limits, built from an empty build folder at ca2163c; IR 0.252% VDD, 0.253% VSS; 24,406 um2"
 024,top,signoff,19.4,0,0.1,,0,11632,62865,"SIGNOFF PASS under the freeze limits at dcd214e; port registers within 26.9 ps (SS); IR 1.93% VDD, 1.82% VSS; 265,833 um2; flat func SS +6.1 ps, FF hold +0.1 ps"
+025,slice,signoff,86.3,0,10.3,,0,3514,24428,"release 1.0 at e4514e2 from a clean checkout, SIGNOFF PASS with --release, the lock compared in a second run on the same database; IR 0.252% VDD, 0.253% VSS; 24,406 um2"
+025,top,signoff,19.4,0,0.1,,0,11632,62865,"release 1.0 at e4514e2 from a clean checkout, SIGNOFF PASS with --release; port registers within 26.9 ps (SS); IR 1.93% VDD, 1.82% VSS; 265,833 um2; flat func SS +6.1 ps, FF hold +0.1 ps"
