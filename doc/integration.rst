@@ -9,9 +9,10 @@ The registers and scan chains are reached from the west edge. The Trapani-RTD
 interface document gives what is seen at the ports and registers, and the
 Trapani-RTD specification gives the design.
 
-Both levels pass their whole sign-off runs under the freeze limits. The README
-gives their figures with the runs that made them, and it keeps the list of
-open items.
+The views handed off are those of release 1.0, commit e4514e2, which was
+built and signed off at both levels from a clean checkout (run record 025).
+The README gives the figures with the runs that made them, and it keeps the
+list of open items.
 
 Hand-off views
 --------------
