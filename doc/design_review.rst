@@ -162,3 +162,120 @@ named by their ``+test`` argument, and layout runs by their run records.
      - Such an access is now captured and held until it is answered
        (specification, section Resets).
      - ``ahb_reset``
+
+Release 1.1 counter clear
+-------------------------
+
+The plan for release 1.1 (a software clear of the counters and a REVISION
+register, made as an ECO on the released top) was reviewed in the same way
+before the change was specified, which gave E1 to E4. The change as the
+Trapani-RTD interface document and the Trapani-RTD specification give it was
+then reviewed again, from the requirements and those two documents alone,
+before the patch was written, which gave D1 to D8. Run record 026 is the ECO
+and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Taking the changed registers' cones at their D pins left each
+       counter's gate enable as the event alone, so a write to 0x080 with
+       BEATS[0] at 1000 and no beat was answered OKAY and left 1000. Taking
+       whole D cones reached back through the incrementers and replaced about
+       3,000 cells in the north band, whose hold had 0.1 ps to spare.
+     - moderate
+     - The ECO edits named points: the enable driver of each counter's gate,
+       the reset pins of each counter's next-value cone, the clear decode,
+       the slave's decode and the read multiplexer (specification, section
+       Counter clear).
+     - ``counters`` (a clear with no event), sign-off's equivalence of the
+       ECO's netlist with the patched RTL (run record 026)
+   * - E2
+     - A read of BEATS[0] and a write to 0x080 back to back are at least 14
+       core cycles apart at the counter, and at full rate seven beats of a
+       slice fell in neither window.
+     - moderate
+     - The interface says so, and that exact windows come from the
+       difference of two reads (interface document, section Counter clear).
+     - ``counters`` (read, clear and read in mid-traffic)
+   * - E3
+     - The frozen table's exceptions named the new cells, which are no start
+       cells, while the removed dead gates and the fill would have failed
+       the placement item, and nothing held the clock tree.
+     - moderate
+     - The exceptions name the removed reset buffers and the fill, each with
+       a reason, and the clock tree is kept.
+     - sign-off's frozen check of the ECO (run record 026)
+   * - E4
+     - The clear's edge is inside the block and moves by a cycle with the
+       synchronizer, so the rule for an event on the clear's edge could not be
+       checked at the ports.
+     - minor
+     - The interface gives a bound at the ports and the event offsets once
+       (interface document, section Counter clear).
+     - ``counters`` (events before, during and after a clear)
+   * - D1
+     - A write to 0x080 whose transfer an AHB reset cut short could clear
+       BEATS[0] or not, depending on when ``hresetn`` fell, and no outcome
+       was stated.
+     - moderate
+     - Either outcome is allowed, and software must not rely on one
+       (interface document, section Counter clear).
+     - ``ahb_reset``
+   * - D2
+     - With both resets ending together, a write captured after the AHB reset
+       was said to be served and to clear its counter, while the specification
+       said that the access waits for the core side.
+     - moderate
+     - One outcome is given: ERROR while the core side is in reset or
+       clearing its table, and a clear once it runs (interface document,
+       section Counter clear; specification, section Resets).
+     - ``core_reset``, ``ahb_reset``
+   * - D3
+     - A clear between two reads of BEATS[2] made their difference modulo
+       2^32 wrong, and the rule was stated without that condition.
+     - moderate
+     - The rule holds only with no write to that counter served between the
+       two reads, and a counter read by difference should not be cleared.
+     - documents only
+   * - D4
+     - A read after a clear had no window at the ports, so a testbench could
+       bound the clear but not the read.
+     - moderate
+     - A read is given a window at the ports like the clear (interface
+       document, section Counter clear).
+     - ``counters``
+   * - D5
+     - A driver that probes 0x008 during the table clear after a core reset
+       gets ERROR and takes release 1.1 for release 1.0.
+     - minor
+     - Software reads ID first, and only an ERROR from 0x008 after an OKAY
+       from ID means release 1.0 (interface document, section Releases).
+     - documents only
+   * - D6
+     - A register test that writes a counter and reads it back expected its
+       data, since the counters were marked RW.
+     - minor
+     - The counters are marked read-only with a clear on any write.
+     - documents only
+   * - D7
+     - The gap between a read and a following clear was given as about 14
+       cycles without saying what it is made of.
+     - minor
+     - The gap is given as a lower bound with its cause (interface document,
+       section Counter clear).
+     - ``counters`` (read, clear and read)
+   * - D8
+     - The order of a read and a clear of one counter stood only in the
+       specification, the rule for an event on the clear's edge stood in both
+       documents, and the list of edit points left out the clear decode.
+     - minor
+     - Each rule stands once, in the interface document, and the
+       specification's section Status names the clear decode.
+     - documents only

@@ -240,7 +240,7 @@ ERROR is answered for:
 
 * another size
 * an unmapped address
-* a write to a read-only register
+* a write to a read-only register (ID and REVISION)
 * any access while the core side is in reset or clearing its table (see the
   Trapani-RTD specification, section Resets)
 
@@ -264,6 +264,11 @@ Unused bits read 0 and are ignored on writes.
      - RW
      - 0
      - 23:0 = counted core cycles between ticks (section Aging)
+   * - 0x008
+     - REVISION
+     - RO
+     - 0x00000101
+     - 15:8 = major release (1), 7:0 = minor release (1)
    * - 0x020 + 4k
      - THRESHOLD[k], k = 0 to 7
      - RW
@@ -276,32 +281,107 @@ Unused bits read 0 and are ignored on writes.
      - bit i enables chip link 32w+i
    * - 0x080 + 16k
      - BEATS[k]
-     - RO
+     - RO, write clears
      - 0
      - beats accepted for slice k with a valid link
    * - 0x084 + 16k
      - RECORDS[k]
-     - RO
+     - RO, write clears
      - 0
      - records whose second beat was accepted
    * - 0x088 + 16k
      - CLEARS[k]
-     - RO
+     - RO, write clears
      - 0
      - aging clear beats of slice k (four for each cleared block)
    * - 0x08C + 16k
      - DROPPED[k]
-     - RO
+     - RO, write clears
      - 0
      - beats dropped for a link field of ``LINKS`` or more
 
 The counters wrap at 2^32. A read returns a snapshot taken when the core side
-serves the access.
+serves the access. A write to a counter clears it (section Counter clear), and
+its data is ignored.
 
 A change of ``link_state`` and a configuration change reach the slices
 through the same registers. An update in flight at that moment may use the old
 or the new value. Which one is not specified, and all later updates use the
 new one.
+
+Counter clear
+-------------
+
+A write to BEATS[k], RECORDS[k], CLEARS[k] or DROPPED[k] sets that counter to
+0 and is answered OKAY. The other counters are not touched, and a read of a
+counter is the same as before. The clear is applied at the core edge at which
+the register block serves the write, the same edge at which a write to a
+configuration register takes effect. An event counted at that edge is kept, so
+the counter then holds 1.
+
+Each counter counts an event a fixed number of edges after its cause at the
+ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counted at
+   * - BEATS[k], DROPPED[k]
+     - one edge after ``cell_valid[k]`` and ``cell_ready[k]`` accept the beat
+   * - RECORDS[k], CLEARS[k]
+     - three edges after ``rec_valid[k]`` and ``rec_ready[k]`` accept the
+       second beat of the record
+
+Seen at the ports, a read and a clear are both windows, because the serving
+edge moves by a cycle or two with the synchronizers of the register
+handshake:
+
+* A clear clears the events accepted before the write's address phase and
+  leaves those accepted after the clock edge at which its OKAY response ends
+  the transfer to be counted.
+* A read includes the events accepted before its address phase and excludes
+  those accepted after the clock edge at which its response ends.
+
+An event accepted in between may fall either way, and software must not rely
+on either. Accesses are served one at a time in the order in which the slave
+receives them, so a read and a clear of one counter never overlap.
+
+A read of a counter followed by a write to it does not give an exact window.
+The two accesses are served at least 14 core cycles apart, because the read
+must cross the handshake back to the slave and the write must cross it again
+to the core side, and the events counted in between are in neither window.
+At full rate that is at least seven beats of a slice. Exact windows come from
+the difference of two reads modulo 2^32, as in release 1.0, provided that no
+write to that counter is served between the two reads. A counter that
+software reads by difference should therefore not also be cleared.
+
+A write to a counter while the core side is in reset or clearing its table is
+answered ERROR, as any access then, and clears nothing. A core reset clears
+every counter, whether or not a clear is under way, so a write that the reset
+cuts short leaves its counter at 0 either way.
+
+A write captured in the first cycles after an AHB reset is held and served
+like any other write (Trapani-RTD specification, section Resets). It clears
+its counter and is answered OKAY if the core side is running, and it is
+answered ERROR and clears nothing if the core side is still in reset or
+clearing its table. A write whose transfer an AHB reset cuts short gets no
+response, and it may or may not have cleared its counter. Software must not
+rely on either.
+
+Releases
+--------
+
+This document describes release 1.1. Release 1.0 differs from it in two
+points only. In release 1.0 the counters are read-only, so a write to one of
+them is answered ERROR and clears nothing, and address 0x008 is unmapped, so
+a read of REVISION is answered ERROR. All ports, timing and other registers
+are the same in both.
+
+A read of 0x008 therefore tells the releases apart, but only while the core
+side is running, because every access is answered ERROR during a core reset
+and the table clear. Software should first read ID. If that is answered OKAY,
+an ERROR from 0x008 means release 1.0.
 
 Resets
 ------

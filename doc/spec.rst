@@ -279,6 +279,25 @@ first request, so that an acknowledge to a request cut short by the reset has
 arrived and been seen first. A reset of either side can therefore cut a
 transfer short, but it cannot pair an old acknowledge with a new request.
 
+Counter clear
+~~~~~~~~~~~~~
+
+Release 1.1 lets software clear a counter while traffic runs (Trapani-RTD
+interface, section Counter clear) and adds the REVISION register. It is made
+as an ECO on the routed top of release 1.0 (section Status), and no
+flop, port or clock is added.
+
+The slave's decode accepts writes to the counter addresses and maps 0x008, so
+that these accesses pass the handshake like any other. The register block
+decodes one clear strobe per counter from the served write, at the edge at
+which a configuration write takes effect, and adds REVISION to its read
+multiplexer. A counter's clock gate opens on its event or its clear, and the
+clear gates its next value as the interface gives it. The incrementer, the
+clock gate and the gate copies of the tree are those of release 1.0. Only the
+driver of the gate's enable and the gating of the counter's next value
+change. A clear and a core reset on the same edge give 0, since the reset
+comes first.
+
 Aging
 -----
 
@@ -408,8 +427,9 @@ edge.
        ``hreadyout`` low until it is served or answered with ERROR. It is never
        lost with OKAY.
    * - both
-     - Each behaves as above. An access is answered only once the core side
-       has left its reset and clear.
+     - Each behaves as above. An access captured while both are in reset is
+       answered once the slave's reset has ended, with ERROR while the core
+       side is still in reset or clearing its table.
 
 Registers behind a clock gate are reset like all others (section Clock
 gating).
@@ -1074,7 +1094,12 @@ The RTL is frozen at commit 6024ea6 (the last change keeps an access captured
 during the AHB reset for two edges at most). A later functional change is made
 as an ECO, with a patch under ``eco/`` that make applies to a copy and a
 sign-off configuration of its own, so that make still rebuilds the frozen
-design.
+design. Release 1.1 (section Counter clear) is the first such change. Its
+patch changes the AHB slave, the register block and the counter, and the
+ECO edits the routed top of release 1.0 at named points: the clear-strobe
+decode of the register block, the counters' next value behind the kept
+incrementers, the 32 enable drivers of the counters' clock gates, the slave's
+decode and the read multiplexer.
 
 The outlines and band heights above were derived before layout and are
 estimates. The SRAM timing and the figures that rest on it remain estimates
