@@ -56,7 +56,7 @@ eco-edit: $(ECO)/edit/rtd_top.def
 
 # sign-off's extraction of the edited top, for the repair
 $(ECO)/parasitics.key: $(ECO)/edit/rtd_top.def $(ECO)/synth/rtd_top.v FORCE
-	$(call top_key,$(ECO)/edit/rtd_top.def $(ECO)/synth/rtd_top.v $(ROOT)/signoff/rtd_top_eco.toml,)
+	$(call top_key,$(ECO)/edit/rtd_top.def $(ECO)/synth/rtd_top.v,)
 
 $(ECO_SIGNOFF_EDIT)/parasitics/FF.spef: $(ECO)/parasitics.key
 	signoff run signoff/rtd_top_eco.toml -j $(SIGNOFF_JOBS) -D stage=edit --only parasitics --out $(ECO_SIGNOFF_EDIT) \
