@@ -14,6 +14,9 @@ include tools/eco.mk
 -include tools/checks.mk
 include mk/checks.mk
 include mk/views.mk
+# The hand-off SDC of release 1.1 comes from its sign-off run.
+HANDOFF_SDC_SIGNOFF ?= build/signoff/rtd_top_eco
+include mk/handoff_sdc.mk
 include mk/bench.mk
 
 .PHONY: help test test-function test-early test-flow model signoff signoff-release-1.0 views bumps top-ir-map
@@ -91,7 +94,7 @@ signoff:
 	$(MAKE) top-gds top-views bumps || failed="$$failed top-gds"; \
 	$(MAKE) eco-gds || failed="$$failed eco-gds"; \
 	signoff run signoff/rtd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_top_eco || failed="$$failed signoff-eco"; \
-	for step in eco-flat eco-bus-check eco-checks eco-bench eco-views views handoff-sdc; do \
+	for step in eco-flat eco-bus-check eco-checks eco-bench eco-views handoff-sdc views; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -17,8 +17,6 @@ gds = "build/rtd_top_eco/final/rtd_top.gds"
 start = "build/rtd_top/final/rtd_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  # the fill, taken out for the new cells and placed again around them
-  "FILLER*",
   # reset buffers of the counters' next-value cones, left without a load once their pins took
   # the reset gated with the clear
   "load_slew108707", "load_slew108708", "load_slew108710", "load_slew108712", "load_slew108713", "load_slew108714",
@@ -116,7 +114,8 @@ reason = "read word, loaded before the acknowledge rises and taken on the synchr
 
 # The patched netlist has 199 cells more than the released one at synthesis. The edit adds
 # about 260 at the named points and the repair may buffer a few; no released cell is resized
-# or moved, and only the dead reset buffers leave.
+# or moved, and only the dead reset buffers leave. About 410 nets are edited, and the router
+# moves about three times as many of their neighbours.
 [[goal]]
 figure = "cells_added"
 max = 400
@@ -135,4 +134,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 2500

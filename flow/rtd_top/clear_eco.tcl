@@ -71,7 +71,9 @@ proc new_net {name} {
 }
 
 # A new cell goes at the mean place of the cells on its nets, and the placer then legalizes it.
+# Its name is that of its output net with a prefix, since a netlist may not use a name twice.
 proc new_cell {master name inputs output} {
+  set name eco_$name
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
     error "eco: cannot make $name of $master"
