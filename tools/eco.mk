@@ -4,7 +4,7 @@ ECO := $(ROOT)/build/rtd_top_eco
 ECO_SRC := $(ECO)/src
 ECO_PATCH := $(ROOT)/eco/release_1_1.patch
 ECO_BASE := $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/model/*.sv) $(ROOT)/tb/rtd_tb.sv \
-	$(wildcard $(ROOT)/tests/*.sv) $(ROOT)/design.json
+	$(wildcard $(ROOT)/tests/*.sv) $(ROOT)/design.json $(wildcard $(ROOT)/mk/*.mk) $(ROOT)/tools/checks.mk
 ECO_RTL = $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_SIGNOFF_EDIT := $(ROOT)/build/signoff/rtd_top_eco_edit
 
@@ -113,9 +113,11 @@ eco-checks: $(ECO_SRC)/design.json
 	  TOP_DEF=$(ECO)/final/rtd_top.def TOP_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  XCHECK_RTL="$(addprefix $(ROOT)/,$(ECO_DESIGN_FILES)) $(ECO_SRC)/model/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/model/fakeram7_64x256.sv"
 
-# The bench runs that sign-off does not make, on the patched copy
+# The bench runs that sign-off does not make, on the patched copy, from inside it
+ECO_BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+
 eco-bench: $(ECO_SRC)/design.json
-	$(MAKE) -f $(ECO_SRC)/mk/bench.mk bench-extra BENCH_BUILD=$(ECO)/benches
+	$(MAKE) -f $(ECO_SRC)/mk/bench.mk bench-extra BENCH_BUILD=$(ECO)/benches BENCH_RTL="$(ECO_BENCH_RTL)"
 
 # The top's abstract and timing views of release 1.1, one corner a session as for release 1.0
 $(ECO)/views/rtd_top_%.lib: $(ECO)/final/rtd_top.def $(TOP)/views/rtd_top.views.sdc $(TOP_FLOW)/views.tcl
