@@ -1,18 +1,25 @@
-# The top's hand-off SDC, one a mode and corner, standing alone: the committed SDC with the port
-# budgets' reference resolved to pins on a sign-off database, then timed against the committed
-# SDC port by port. Each step of each mode and corner is an sta session of its own; the six
-# modes and corners run side by side. A relative folder counts from the repository's root.
-HANDOFF_SDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Hand-off SDCs that stand alone, one a level, mode and corner
+HANDOFF_SDC_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+HANDOFF_SDC_ROOT := $(abspath $(dir $(HANDOFF_SDC_MAKEFILE))/..)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+HANDOFF_SDC_LEVELS ?= rtd_top rtd_slice
 HANDOFF_SDC_SIGNOFF ?= build/signoff/rtd_top
+HANDOFF_SDC_SLICE_SIGNOFF ?= build/signoff/rtd_slice
 HANDOFF_SDC_OUT ?= build/handoff_sdc
 HANDOFF_SDC_THREADS ?= 4
+HANDOFF_SDC_JOBS ?= 6
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := SS TT FF
 
+# relative folders count from the repository's root
 handoff_sdc_path = $(if $(filter /%,$(1)),$(1),$(HANDOFF_SDC_ROOT)/$(1))
-HANDOFF_SDC_FROM := $(call handoff_sdc_path,$(HANDOFF_SDC_SIGNOFF))
 HANDOFF_SDC_TO := $(call handoff_sdc_path,$(HANDOFF_SDC_OUT))
+
+# sign-off folders and hardened blocks by level
+handoff_sdc_from_rtd_top := $(call handoff_sdc_path,$(HANDOFF_SDC_SIGNOFF))
+handoff_sdc_from_rtd_slice := $(call handoff_sdc_path,$(HANDOFF_SDC_SLICE_SIGNOFF))
+handoff_sdc_blocks_rtd_top = $(HANDOFF_SDC_ROOT)/build/rtd_slice/views/rtd_slice_$(1).lib
+handoff_sdc_blocks_rtd_slice =
 
 # The kit's cells of one corner as sign-off reads them: its clock gates without the condition on
 # their clock arc, which would stop the clock in the shift mode and move the mean arrival.
@@ -23,47 +30,62 @@ $(HANDOFF_SDC_TO)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@.new && mv $@.new $@
 
-# $(call handoff_sdc_step,STEP,MODE,CORNER,LOG[,FILE])
-handoff_sdc_step = HANDOFF_SDC_STEP=$(1) HANDOFF_SDC_FILE=$(5) HANDOFF_SDC_MODE=$(2) HANDOFF_SDC_CORNER=$(3) \
-	HANDOFF_SDC_SIGNOFF=$(HANDOFF_SDC_FROM) HANDOFF_SDC_OUT=$(HANDOFF_SDC_TO) HANDOFF_SDC_LIBS="$(call handoff_sdc_libs,$(3))" \
-	HANDOFF_SDC_SLICE_LIB=$(HANDOFF_SDC_ROOT)/build/rtd_slice/views/rtd_slice_$(3).lib \
-	HANDOFF_SDC_COMMITTED=$(HANDOFF_SDC_ROOT)/constraints/rtd_top.$(2).sdc \
+# sessions, named LEVEL.MODE.CORNER
+HANDOFF_SDC_SESSIONS := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level).$(mode).$(corner))))
+handoff_sdc_word = $(word $(1),$(subst ., ,$(2)))
+
+# The top's summary lines name no level.
+handoff_sdc_label = $(filter-out rtd_top,$(subst ., ,$(1)))
+
+# $(call handoff_sdc_step,STEP,SESSION,LOG[,FILE])
+handoff_sdc_step = HANDOFF_SDC_STEP=$(1) HANDOFF_SDC_FILE=$(4) HANDOFF_SDC_LABEL="$(call handoff_sdc_label,$(2))" \
+	HANDOFF_SDC_LEVEL=$(call handoff_sdc_word,1,$(2)) HANDOFF_SDC_MODE=$(call handoff_sdc_word,2,$(2)) HANDOFF_SDC_CORNER=$(call handoff_sdc_word,3,$(2)) \
+	HANDOFF_SDC_SIGNOFF=$(handoff_sdc_from_$(call handoff_sdc_word,1,$(2))) HANDOFF_SDC_OUT=$(HANDOFF_SDC_TO) \
+	HANDOFF_SDC_LIBS="$(call handoff_sdc_libs,$(call handoff_sdc_word,3,$(2))) $(call handoff_sdc_blocks_$(call handoff_sdc_word,1,$(2)),$(call handoff_sdc_word,3,$(2)))" \
+	HANDOFF_SDC_COMMITTED=$(HANDOFF_SDC_ROOT)/constraints/$(call handoff_sdc_word,1,$(2)).$(call handoff_sdc_word,2,$(2)).sdc \
 	sta -no_init -exit -threads $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_ROOT)/scripts/standalone_sdc.tcl \
-	> $(HANDOFF_SDC_TO)/work/$(2).$(3)/$(4).log 2>&1
+	> $(HANDOFF_SDC_TO)/work/$(2)/$(3).log 2>&1
 
-.PHONY: handoff-sdc handoff-sdc-compare
+# $(call handoff_sdc_report,SESSION): its own lines, or its log's last line where it died
+handoff_sdc_report = work=$(HANDOFF_SDC_TO)/work/$(1); \
+	grep -h '^standalone_sdc:' $$work/write.log $$work/compare.log 2>/dev/null; \
+	if [ "$$(cat $$work/status 2>/dev/null)" != 0 ] && ! grep -qs '^standalone_sdc: FAIL' $$work/write.log $$work/compare.log; then \
+	  log=$$work/compare.log; test -f $$log || log=$$work/write.log; \
+	  echo "standalone_sdc: FAIL $(call handoff_sdc_label,$(1)): the session died, $$log ends: $$(tail -1 $$log)"; \
+	fi;
 
-# Earlier outputs go first, so that a failed run leaves none that looks good. A session's own
-# failure lines, or its log's last lines where it died, are shown.
+.PHONY: handoff-sdc handoff-sdc-compare $(addprefix handoff-sdc-session/,$(HANDOFF_SDC_SESSIONS))
+
+# Earlier outputs go first, so that a failed run leaves none that looks good. The sessions run in
+# a make of their own, at most HANDOFF_SDC_JOBS at once even without -j, and the summary alone
+# decides the result.
 handoff-sdc: $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_libs,$(corner)))
-	@for input in $(HANDOFF_SDC_FROM)/layout/final.v $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_FROM)/parasitics/$(corner).spef \
-	  $(HANDOFF_SDC_ROOT)/build/rtd_slice/views/rtd_slice_$(corner).lib); do \
+	@for input in $(foreach level,$(HANDOFF_SDC_LEVELS),$(handoff_sdc_from_$(level))/layout/final.v \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(handoff_sdc_from_$(level))/parasitics/$(corner).spef $(call handoff_sdc_blocks_$(level),$(corner)))); do \
 	  test -s $$input || { echo "standalone_sdc: FAIL missing $$input"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF_SDC_TO)/work $(HANDOFF_SDC_TO)/rtd_top.*.sdc $(HANDOFF_SDC_TO)/summary.txt
-	@pids=""; \
-	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
-	  mkdir -p $(HANDOFF_SDC_TO)/work/$(mode).$(corner); \
-	  ( $(call handoff_sdc_step,write,$(mode),$(corner),write) && $(call handoff_sdc_step,compare,$(mode),$(corner),compare) ) & pids="$$pids $$!"; \
-	)) \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in $(HANDOFF_SDC_MODES); do for corner in $(HANDOFF_SDC_CORNERS); do \
-	  work=$(HANDOFF_SDC_TO)/work/$$mode.$$corner; \
-	  grep -h '^standalone_sdc:' $$work/write.log $$work/compare.log 2>/dev/null; \
-	  if ! cat $$work/write.log $$work/compare.log 2>/dev/null | grep -q '^standalone_sdc: .*\(ports\|FAIL\)'; then \
-	    log=$$work/compare.log; test -f $$log || log=$$work/write.log; \
-	    echo "standalone_sdc: FAIL $$mode $$corner: the session died, $$log ends: $$(tail -1 $$log)"; fi; \
-	done; done | tee $(HANDOFF_SDC_TO)/summary.txt; \
-	if [ $$status -ne 0 ] || grep -q '^standalone_sdc: FAIL' $(HANDOFF_SDC_TO)/summary.txt; then exit 1; fi; \
-	echo "standalone_sdc: $(words $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_CORNERS))) hand-off SDCs in $(HANDOFF_SDC_TO)"
+	rm -rf $(foreach level,$(HANDOFF_SDC_LEVELS),$(HANDOFF_SDC_TO)/work/$(level).* $(HANDOFF_SDC_TO)/$(level).*.sdc) $(HANDOFF_SDC_TO)/summary.txt
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) -f $(HANDOFF_SDC_MAKEFILE) SHELL=$(SHELL) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SDC_SIGNOFF=$(HANDOFF_SDC_SIGNOFF) HANDOFF_SDC_SLICE_SIGNOFF=$(HANDOFF_SDC_SLICE_SIGNOFF) \
+	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_OUT) HANDOFF_SDC_THREADS=$(HANDOFF_SDC_THREADS) "HANDOFF_SDC_LEVELS=$(HANDOFF_SDC_LEVELS)" \
+	  $(addprefix handoff-sdc-session/,$(HANDOFF_SDC_SESSIONS))
+	@{ $(foreach session,$(HANDOFF_SDC_SESSIONS),$(call handoff_sdc_report,$(session))) } | tee $(HANDOFF_SDC_TO)/summary.txt; \
+	if grep -q '^standalone_sdc: FAIL' $(HANDOFF_SDC_TO)/summary.txt; then exit 1; fi; \
+	echo "standalone_sdc: $(words $(HANDOFF_SDC_SESSIONS)) hand-off SDCs in $(HANDOFF_SDC_TO)"
 
-# Another standalone SDC of one mode and corner against the committed figures of the last
+$(addprefix handoff-sdc-session/,$(HANDOFF_SDC_SESSIONS)): handoff-sdc-session/%:
+	@mkdir -p $(HANDOFF_SDC_TO)/work/$*
+	@{ $(call handoff_sdc_step,write,$*,write) && $(call handoff_sdc_step,compare,$*,compare); }; echo $$? > $(HANDOFF_SDC_TO)/work/$*/status
+
+# Another standalone SDC of one level, mode and corner against the committed figures of the last
 # handoff-sdc run, e.g. to see the comparison fail on a hand-edited copy:
-#   make -f mk/handoff_sdc.mk handoff-sdc-compare HANDOFF_SDC_CHECK=FILE HANDOFF_SDC_CHECK_MODE=func HANDOFF_SDC_CHECK_CORNER=SS
+#   make -f mk/handoff_sdc.mk handoff-sdc-compare HANDOFF_SDC_CHECK=FILE HANDOFF_SDC_CHECK_LEVEL=rtd_slice HANDOFF_SDC_CHECK_MODE=func HANDOFF_SDC_CHECK_CORNER=SS
+HANDOFF_SDC_CHECK_LEVEL ?= rtd_top
 HANDOFF_SDC_CHECK_MODE ?= func
 HANDOFF_SDC_CHECK_CORNER ?= SS
+handoff_sdc_check = $(HANDOFF_SDC_CHECK_LEVEL).$(HANDOFF_SDC_CHECK_MODE).$(HANDOFF_SDC_CHECK_CORNER)
 handoff-sdc-compare: $(call handoff_sdc_libs,$(HANDOFF_SDC_CHECK_CORNER))
 	@test -n "$(HANDOFF_SDC_CHECK)" || { echo "standalone_sdc: FAIL name the file in HANDOFF_SDC_CHECK"; exit 1; }
-	@mkdir -p $(HANDOFF_SDC_TO)/work/$(HANDOFF_SDC_CHECK_MODE).$(HANDOFF_SDC_CHECK_CORNER)
-	@$(call handoff_sdc_step,compare,$(HANDOFF_SDC_CHECK_MODE),$(HANDOFF_SDC_CHECK_CORNER),check,$(abspath $(HANDOFF_SDC_CHECK))); \
-	  status=$$?; grep -h '^standalone_sdc:' $(HANDOFF_SDC_TO)/work/$(HANDOFF_SDC_CHECK_MODE).$(HANDOFF_SDC_CHECK_CORNER)/check.log; exit $$status
+	@mkdir -p $(HANDOFF_SDC_TO)/work/$(handoff_sdc_check)
+	@$(call handoff_sdc_step,compare,$(handoff_sdc_check),check,$(abspath $(HANDOFF_SDC_CHECK))); \
+	  status=$$?; grep -h '^standalone_sdc:' $(HANDOFF_SDC_TO)/work/$(handoff_sdc_check)/check.log; exit $$status

@@ -4,9 +4,9 @@ HANDOFF_LEVELS := rtd_slice rtd_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# Release 1.1 hands off the top edited by its ECO, with constraints that stand alone, one file a
-# mode and corner. Release 1.0's views can still be gathered (HANDOFF_RELEASE=1.0). The slice is
-# the same in both.
+# Release 1.1 hands off the top edited by its ECO, and both levels' constraints stand alone, one
+# file a mode and corner. Release 1.0's views can still be gathered (HANDOFF_RELEASE=1.0). The
+# slice's layout is the same in both.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(VIEWS_ROOT)/build/handoff_1_0
@@ -22,7 +22,12 @@ sdc_rtd_top = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS
 endif
 build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice
 signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice
+ifeq ($(HANDOFF_RELEASE),1.0)
 sdc_rtd_slice = $(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/rtd_slice.$(mode).sdc:rtd_slice.$(mode).sdc)
+else
+sdc_rtd_slice = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(VIEWS_ROOT)/build/handoff_sdc/rtd_slice.$(mode).$(corner).sdc:rtd_slice.$(mode).$(corner).sdc))
+endif
 
 # The views of one level, each as SOURCE:NAME in the hand-off folder
 level_views = \

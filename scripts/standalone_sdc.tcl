@@ -1,4 +1,4 @@
-# The top's hand-off SDC of one mode and corner, with the port budgets' reference resolved to pins
+# A level's hand-off SDC of one mode and corner, with the port budgets' reference resolved to pins
 set t0 [clock milliseconds]
 set root [file dirname [file dirname [file normalize [info script]]]]
 proc setting {name {default ""}} {
@@ -7,19 +7,19 @@ proc setting {name {default ""}} {
   return $default
 }
 set step [setting HANDOFF_SDC_STEP]
+set level [setting HANDOFF_SDC_LEVEL rtd_top]
 set mode [setting HANDOFF_SDC_MODE]
 set corner [setting HANDOFF_SDC_CORNER]
-set signoff [file join [pwd] [setting HANDOFF_SDC_SIGNOFF $root/build/signoff/rtd_top]]
+set signoff [file join [pwd] [setting HANDOFF_SDC_SIGNOFF $root/build/signoff/$level]]
 set out [file join [pwd] [setting HANDOFF_SDC_OUT $root/build/handoff_sdc]]
 set libs [setting HANDOFF_SDC_LIBS]
-set slice_lib [setting HANDOFF_SDC_SLICE_LIB $root/build/rtd_slice/views/rtd_slice_$corner.lib]
-set committed [file join [pwd] [setting HANDOFF_SDC_COMMITTED $root/constraints/rtd_top.$mode.sdc]]
+set committed [file join [pwd] [setting HANDOFF_SDC_COMMITTED $root/constraints/$level.$mode.sdc]]
 set helper [file normalize [setting HANDOFF_SDC_HELPER /opt/signoff/sdc.tcl]]
-set standalone [file join [pwd] [setting HANDOFF_SDC_FILE $out/rtd_top.$mode.$corner.sdc]]
-set work $out/work/$mode.$corner
+set standalone [file join [pwd] [setting HANDOFF_SDC_FILE $out/$level.$mode.$corner.sdc]]
+set work $out/work/$level.$mode.$corner
 set figures $work/committed.tsv
 set tolerance 0.05
-set label "$mode $corner"
+set label [setting HANDOFF_SDC_LABEL "$mode $corner"]
 file mkdir $work
 
 proc shown {path} {
@@ -32,15 +32,15 @@ proc fail {message} {
 }
 proc seconds {} { expr {([clock milliseconds] - $::t0) / 1000.0} }
 
-# The kit's cells of this corner, the slice as a black box by its timing view, the top's netlist and wires
+# Cells of this corner and hardened blocks by their timing views, then the netlist and wires
 proc load_design {} {
-  foreach file [concat $::libs [list $::slice_lib $::signoff/layout/final.v $::signoff/parasitics/$::corner.spef]] {
+  foreach file [concat $::libs [list $::signoff/layout/final.v $::signoff/parasitics/$::corner.spef]] {
     if {![file readable $file]} { fail "no $file" }
   }
   suppress_msg 1212
-  foreach library [concat $::libs [list $::slice_lib]] { read_liberty $library }
+  foreach library $::libs { read_liberty $library }
   read_verilog $::signoff/layout/final.v
-  link_design rtd_top
+  link_design $::level
   read_spef $::signoff/parasitics/$::corner.spef
 }
 
@@ -87,10 +87,13 @@ proc number {value} {
 if {$step eq "write"} {
   load_design
 
-  # In sta, with no database, the helper counts the slices' clock pins as tree sinks; sign-off, in
-  # openroad, leaves macros out. Each source of the helper gets the macros from Liberty instead,
-  # and at_mean_arrival is wrapped to keep what it gave the SDC.
-  set macros [lsort -unique [lmap cell [get_cells *] { if {![get_property $cell is_macro]} continue; get_property $cell ref_name }]]
+  # In sta, with no database, the helper counts macro clock pins as tree sinks, which sign-off in
+  # openroad leaves out. Each source of the helper gets the macros from Liberty instead (the slice
+  # is a macro there, the SRAM a memory), and at_mean_arrival is wrapped to keep what it gave the SDC.
+  set macros [lsort -unique [lmap cell [get_cells *] {
+    if {![get_property $cell is_macro] && ![get_property [get_property $cell liberty_cell] is_memory]} continue
+    get_property $cell ref_name
+  }]]
   set resolved {}
   rename ::source ::standalone_source
   proc ::source {args} {
@@ -121,17 +124,20 @@ if {$step eq "write"} {
   set record $signoff/timing/$mode/$corner/sta.tsv
   if {[file readable $record]} {
     set channel [open $record]
+    set matched 0
     while {[gets $channel line] >= 0} {
       if {![string match reference\t* $line]} continue
+      incr matched
       lassign [split $line \t] -> clock pin
       if {![dict exists $resolved $clock]} { fail "sign-off references $clock, which the SDC never resolved here" }
       set here [lindex [dict get $resolved $clock] end]
       if {$here ne $pin} { fail "$clock resolves to $here here, but sign-off's timing used $pin ([shown $record])" }
     }
     close $channel
+    if {!$matched} { fail "sign-off's timing record [shown $record] names no reference pin" }
     set record_note "as in sign-off's [shown $record]"
   } else {
-    set record_note "no sign-off timing record at [shown $record] to check against"
+    fail "no sign-off timing record at [shown $record] to check against"
   }
 
   # The committed text, without the helper and with each reference written out
