@@ -9,15 +9,36 @@ The registers and scan chains are reached from the west edge. The Trapani-RTD
 interface document gives what is seen at the ports and registers, and the
 Trapani-RTD specification gives the design.
 
-The views handed off are those of release 1.0, commit e4514e2, which was
-built and signed off at both levels from a clean checkout (run record 025).
-The README gives the figures with the runs that made them, and it keeps the
-list of open items.
+The views handed off are those of release 1.1, which adds a software clear of
+the counters and a REVISION register to release 1.0 (commit e4514e2, run
+record 025). Release 1.1 was made as an ECO on the routed top of release 1.0
+and signed off on its own (run record 026). The README gives the figures with
+the runs that made them, and it keeps the list of open items.
+
+Release 1.1
+-----------
+
+For an integrator, release 1.1 differs from release 1.0 as follows:
+
+* The top's GDS, netlist, SPEF and Liberty models are those of the edited top.
+  Its pins, pin order, outline, abstract, bump points, clock tree and the
+  placement of every released cell are unchanged, as sign-off's frozen check
+  shows (run record 026). The slice's views are those of release 1.0.
+* The SDC of each level is handed off as one file for each mode and corner
+  (``LEVEL.MODE.CORNER.sdc``), with the port budgets' reference resolved to
+  the register clock pin that sign-off chose at that corner. It needs no file
+  from outside. Each file reads in OpenROAD and OpenSTA, but OpenSTA 3.1.0
+  must have built its timing graph before the file is read, or its first
+  timing update fails on the reference pin. The committed constraints in
+  ``constraints/`` are unchanged.
+* Software sees the counter clear and REVISION as the Trapani-RTD interface
+  document gives them (sections Counter clear and Releases). A write to a
+  counter, which release 1.0 answered with ERROR, is now answered OKAY.
 
 Hand-off views
 --------------
 
-``make views`` gathers eleven views of each level into
+``make views`` gathers the views of each level into
 ``build/handoff/rtd_top`` and ``build/handoff/rtd_slice`` and lists their
 checksums in ``build/handoff/manifest.sha256``. It builds nothing, and it
 stops when a view is missing or is more than a minute older than its level's
@@ -70,13 +91,14 @@ levels and any rebuild of the top.
        ASAP7 has one set of RC rules.
      - The top's SPEF covers the nets of the top up to the slice pins, and
        the slice's SPEF the nets of one slice. Flat timing reads both.
-   * - SDC, func and shift
-     - ``constraints/LEVEL.MODE.sdc`` as committed, in ps and fF.
-     - They source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-       counts the port budgets from the mean clock arrival (section Pins and
-       port budgets). A chip flow without that file must instead add the mean
-       arrival (section Clocks) to each input delay and subtract it from each
-       output delay.
+   * - SDC, func and shift, SS, TT and FF
+     - ``scripts/standalone_sdc.tcl`` writes one file a mode and corner from
+       the committed constraints on sign-off's database, with the port
+       budgets' reference resolved to the pin that sign-off chose, and times
+       every port against the committed constraints (``make handoff-sdc``).
+       They are in ps and fF.
+     - Nothing of the constraints. The reference pin holds only for the
+       database that the file was written from.
 
 The bus plan is handed over as ``flow/rtd_top/bus_plan.csv``, which the flow
 reads, together with the Trapani-RTD bus plan that describes it. Timing that

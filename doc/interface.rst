@@ -337,11 +337,11 @@ Seen at the ports, a read and a clear are both windows, because the serving
 edge moves by a cycle or two with the synchronizers of the register
 handshake:
 
-* A clear clears the events accepted before the write's address phase and
-  leaves those accepted after the clock edge at which its OKAY response ends
-  the transfer to be counted.
-* A read includes the events accepted before its address phase and excludes
-  those accepted after the clock edge at which its response ends.
+* A clear clears the events accepted before the write's address phase begins
+  and leaves those accepted after the clock edge at which its OKAY response
+  ends the transfer to be counted.
+* A read includes the events accepted before its address phase begins and
+  excludes those accepted after the clock edge at which its response ends.
 
 An event accepted in between may fall either way, and software must not rely
 on either. Accesses are served one at a time in the order in which the slave
