@@ -55,7 +55,8 @@ levels and any rebuild of the top.
      - how it was made, and from what
      - what it leaves out
    * - GDS
-     - The final layout (``build/LEVEL/final``), streamed by KLayout with the
+     - The final layout (``build/rtd_slice/final`` and, for the top of
+       release 1.1, ``build/rtd_top_eco/final``), streamed by KLayout with the
        kit's cell layouts. The top is streamed with each slice as an empty
        cell, and the slice's GDS is then merged in at its eight places.
      - The SRAM (``fakeram7_64x256``) has no layout in the kit and stays an

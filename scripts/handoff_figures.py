@@ -255,9 +255,9 @@ def power_tables(top_signoff, slice_report, top_report, limits):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-views", type=Path, default=Path("build/rtd_top/views"))
+    parser.add_argument("--top-views", type=Path, default=Path("build/rtd_top_eco/views"))
     parser.add_argument("--slice-views", type=Path, default=Path("build/rtd_slice/views"))
-    parser.add_argument("--top-signoff", type=Path, default=Path("build/signoff/rtd_top"))
+    parser.add_argument("--top-signoff", type=Path, default=Path("build/signoff/rtd_top_eco"))
     parser.add_argument("--slice-signoff", type=Path, default=Path("build/signoff/rtd_slice"))
     parser.add_argument("--limits", type=Path, default=Path("signoff"), help="folder of the limits files")
     parser.add_argument("--clock-slew", type=float, default=20.0, help="transition at the clock pins in ps")
@@ -277,8 +277,12 @@ def main():
             raise InputError(f"{path}: no ir_drop_pct under [limits] ({error})") from error
 
     # The GDS checksums tie the figures to the databases that make views hands over.
-    top_gds = top_report.get("inputs", {}).get("build/rtd_top/final/rtd_top.gds")
-    slice_gds = slice_report.get("inputs", {}).get("build/rtd_slice/final/rtd_slice.gds")
+    def gds_of(report, name):
+        found = [digest for path, digest in report.get("inputs", {}).items() if path.endswith(f"/final/{name}.gds")]
+        return found[0] if len(found) == 1 else None
+
+    top_gds = gds_of(top_report, "rtd_top")
+    slice_gds = gds_of(slice_report, SLICE_CELL)
     if not top_gds or not slice_gds:
         raise InputError("a sign-off report names no GDS among its inputs")
     signed = f"the sign-off reports of rtd_top (GDS {top_gds[:12]}) and rtd_slice (GDS {slice_gds[:12]})"
