@@ -96,7 +96,7 @@ ECO_SIGNOFF := $(ROOT)/build/signoff/rtd_top_eco
 ECO_CHECKS := $(ROOT)/build/checks_eco
 ECO_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
 
-.PHONY: eco-flat eco-bus-check eco-checks eco-bench eco-views
+.PHONY: eco-flat eco-bus-check eco-checks eco-bench eco-views eco-picture
 
 eco-flat:
 	$(MAKE) top-flat FLAT=$(ECO)/flat FLAT_TOP_OUT=$(ECO_SIGNOFF)
@@ -130,3 +130,10 @@ $(ECO)/views/rtd_top_%.lib: $(ECO)/final/rtd_top.def $(TOP)/views/rtd_top.views.
 $(ECO)/views/rtd_top.lef: $(ECO)/views/rtd_top_SS.lib
 
 eco-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO)/views/rtd_top_$(corner).lib) $(ECO)/views/rtd_top.lef
+
+# The west half of the north band with the cells that the ECO added, drawn by OpenROAD since the
+# layout tool draws none. The run record keeps a copy.
+eco-picture: $(ECO)/final/rtd_top.def
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(ECO) openroad -exit -no_init $(TOP_FLOW)/clear_picture.tcl \
+	  > $(ECO)/final/picture.log 2>&1 || { tail -5 $(ECO)/final/picture.log; exit 1; }
+	convert $(ECO)/final/north_band.png -colors 32 $(ROOT)/runs/026-north-band.png
