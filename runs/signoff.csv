@@ -30,3 +30,19 @@ rtd_top,setup_slack_ns,0.01941
 rtd_top,synth_cells,36224
 rtd_top,timed_endpoints,82170
 rtd_top,wire_length_um,1.15316e+06
+rtd_top_eco,bench_latency_cycles,11
+rtd_top_eco,bench_latency_spread_cycles,0
+rtd_top_eco,bench_updates_per_cycle,0.5
+rtd_top_eco,cell_area_um2,11655.2
+rtd_top_eco,core_area_um2,265833
+rtd_top_eco,die_area_um2,265833
+rtd_top_eco,excepted_endpoints,320
+rtd_top_eco,exceptions,24
+rtd_top_eco,hold_slack_ns,0.003793
+rtd_top_eco,max_delays_ns,12.941
+rtd_top_eco,period_ns,0.941
+rtd_top_eco,power_mw,479.774
+rtd_top_eco,setup_slack_ns,0.018108
+rtd_top_eco,synth_cells,36423
+rtd_top_eco,timed_endpoints,82170
+rtd_top_eco,wire_length_um,1.16274e+06
