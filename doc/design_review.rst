@@ -194,8 +194,10 @@ and its sign-off.
        the reset pins of each counter's next-value cone, the clear decode,
        the slave's decode and the read multiplexer (specification, section
        Counter clear).
-     - ``counters`` (a clear with no event), sign-off's equivalence of the
-       ECO's netlist with the patched RTL (run record 026)
+     - ``counters`` (clears at rest, counters read 0 afterwards), the wrap
+       bench (a clear landing on FFFFFFFF with and without an event), and
+       sign-off's equivalence of the ECO's netlist with the patched RTL (run
+       record 026)
    * - E2
      - A read of BEATS[0] and a write to 0x080 back to back are at least 14
        core cycles apart at the counter, and at full rate seven beats of a
@@ -227,7 +229,8 @@ and its sign-off.
      - moderate
      - Either outcome is allowed, and software must not rely on one
        (interface document, section Counter clear).
-     - ``ahb_reset``
+     - ``random`` (clears under AHB resets, judged with either outcome),
+       ``ahb_reset``
    * - D2
      - With both resets ending together, a write captured after the AHB reset
        was said to be served and to clear its counter, while the specification
@@ -257,13 +260,14 @@ and its sign-off.
      - minor
      - Software reads ID first, and only an ERROR from 0x008 after an OKAY
        from ID means release 1.0 (interface document, section Releases).
-     - documents only
+     - ``core_reset`` (ERROR during the table clear), ``registers``
+       (REVISION reads 0x00000101)
    * - D6
      - A register test that writes a counter and reads it back expected its
        data, since the counters were marked RW.
      - minor
      - The counters are marked read-only with a clear on any write.
-     - documents only
+     - ``registers`` (counter writes read back as cleared)
    * - D7
      - The gap between a read and a following clear was given as about 14
        cycles without saying what it is made of.

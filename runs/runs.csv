@@ -38,3 +38,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 024,top,signoff,19.4,0,0.1,,0,11632,62865,"SIGNOFF PASS under the freeze limits at dcd214e; port registers within 26.9 ps (SS); IR 1.93% VDD, 1.82% VSS; 265,833 um2; flat func SS +6.1 ps, FF hold +0.1 ps"
 025,slice,signoff,86.3,0,10.3,,0,3514,24428,"release 1.0 at e4514e2 from a clean checkout, SIGNOFF PASS with --release, the lock compared in a second run on the same database; IR 0.252% VDD, 0.253% VSS; 24,406 um2"
 025,top,signoff,19.4,0,0.1,,0,11632,62865,"release 1.0 at e4514e2 from a clean checkout, SIGNOFF PASS with --release; port registers within 26.9 ps (SS); IR 1.93% VDD, 1.82% VSS; 265,833 um2; flat func SS +6.1 ps, FF hold +0.1 ps"
+026,top,eco edit,12.4,0,5.0,,0,,63087,"release 1.1 edits at named points of release 1.0's final top: 263 cells added, 41 dead reset buffers removed, 408 nets routed again, 0 router violations; flow's extraction"
+026,top,eco repair,12.6,0,-0.7,,0,,63089,"sign-off's extraction of the edited top read in our timing session; the hold miss is release 1.0's worst end, its capture clock 0.7 ps later; two hold buffers on scan inputs"
+026,slice,signoff,86.3,0,10.3,,0,3514,24428,"release 1.1 from a clean checkout, the slice as in release 1.0, SIGNOFF PASS with --release and the lock compared"
+026,top,signoff,18.1,0,3.8,,0,11655,63089,"release 1.1 ECO, SIGNOFF PASS rtd_top_eco with --release; frozen clean, 265 added, 41 removed, none resized or moved, 1,788 nets rerouted; port registers within 27.2 ps (SS); IR 1.93% VDD, 1.82% VSS; flat func SS +5.7 ps, FF hold +3.8 ps"
