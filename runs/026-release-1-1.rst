@@ -110,10 +110,13 @@ Verdicts
   SIGNOFF PASS rtd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The slice's line is its second run inside ``make signoff``, with the lock
-compared. The ECO's run took 88 minutes, and its check ``record`` passed 18
-of 18 items. Flat timing, the bus check, scan shift, the reset check, the
-targets, the bench runs outside sign-off, the views and the hand-off SDC all
-passed on the ECO's database.
+compared. In the clean clone, the steps up to the ECO's sign-off took 55
+minutes (both levels' flows, the slice's two sign-off runs and the ECO
+stages), the ECO's sign-off 88 minutes and the steps after it 19, which puts
+the whole target at about 2 hours 45 minutes. The ECO's run passed its check
+``record`` with 18 of 18 items. Flat timing, the bus check, scan shift, the
+reset check, the targets, the bench runs outside sign-off, the views and the
+hand-off SDC all passed on the ECO's database.
 
 Report excerpts
 ---------------
