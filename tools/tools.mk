@@ -13,7 +13,8 @@ SLICE_SDC := $(ROOT)/constraints/rtd_slice.func.sdc
 SLICE_UNITS := rtd_slice rtd_slice_* rtd_bank rtd_pair rtd_reduce rtd_issue rtd_aging rtd_prio_enc \
 	rtd_record_out rtd_sram_64x256 rtd_clock_gate rtd_check_enable
 SLICE_RTL := $(ROOT)/rtl/rtd_pkg.sv $(sort $(foreach unit,$(SLICE_UNITS),$(wildcard $(ROOT)/rtl/$(unit).sv)))
-FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
+# the procedures that the release flows read; the spare cell stages name theirs apart
+FLOW_LIB := $(addprefix $(ROOT)/flow/lib/,checks.tcl kit.tcl scan.tcl)
 
 # Each stage runs again only when the content of what it reads changes: its key file is rewritten
 # only when the hash of its inputs and settings differs.

@@ -16,7 +16,7 @@ TOP_UNITS := rtd_top rtd_north_port rtd_link_mask rtd_in_station rtd_out_station
 	rtd_record_fifo rtd_regs rtd_ahb_slave rtd_counter rtd_hold_register rtd_pipe rtd_sync \
 	rtd_reset_sync rtd_clock_gate rtd_check_enable
 TOP_RTL := $(ROOT)/rtl/rtd_pkg.sv $(ROOT)/rtl/rtd_map_pkg.sv $(foreach unit,$(TOP_UNITS),$(ROOT)/rtl/$(unit).sv)
-TOP_COMMON := $(wildcard $(ROOT)/flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/netlist.tcl
+TOP_COMMON := $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/netlist.tcl
 TOP_FLOORPLAN_FILES := $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,floorplan.tcl pdn.tcl pins.tcl stations.tcl bands.tcl)
 TOP_PLACE_FILES := $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,place.tcl scan.tcl bus_plan.tcl bus_plan.csv)
 
