@@ -1,0 +1,122 @@
+# Sign-off of the metal-only trial on the top of release 1.2 (not released)
+include = ["signoff/rtd_top.limits.toml", "signoff/rtd_top.bumps.toml"]
+design = "build/rtd_top_eco/src/design.json"
+patience = 4
+
+# The trial may also run on the top with spares before its repair (-D base=edit).
+[vars]
+base = "final"
+
+[files]
+synth = "build/rtd_top_eco/synth/rtd_top.v"
+def = "build/rtd_top_trial/rtd_top.def"
+
+# Every cell and filler stays, and only metal changes. The router works on M2 to M7, so the
+# grid's layers above them are held as they were. M1 is not held: a layer counts a via that
+# lands on it as its own change, and every pin the router reaches takes a V1 via.
+[frozen]
+start = "build/rtd_top_spares/$base/rtd_top.def"
+keep = ["base_layers"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the trial reconnects a spare INV and NOR2 in metal only, so every cell and filler stays where it is"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtd_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rtd_slice"
+lef = "build/rtd_slice_spares/views/rtd_slice.lef"
+gds = "build/rtd_slice_spares/final/rtd_slice.gds"
+lib = { slow = "build/rtd_slice_spares/views/rtd_slice_SS.lib", typical = "build/rtd_slice_spares/views/rtd_slice_TT.lib", fast = "build/rtd_slice_spares/views/rtd_slice_FF.lib" }
+report = "build/signoff/rtd_slice_spares/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# scan ports in the functional mode get the slice hop's share of the period
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+
+# shift mode budgets are the specification's own
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Bit 75 of a cell beat is reserved and ignored by every slice, and the slave tells SEQ from
+# NONSEQ by nothing but htrans[1], since every access is a single transfer.
+[[allow]]
+what = "unread_input"
+names = ["cell_data[75]", "cell_data[151]", "cell_data[227]", "cell_data[303]", "cell_data[379]", "cell_data[455]", "cell_data[531]", "cell_data[607]"]
+reason = "bit 75 of each slice's cell beat is reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ and NONSEQ are served alike, so only htrans[1] is read"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.chain"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released by its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset_sync.chain"]
+modes = ["func"]
+reason = "AHB reset pin, asserted at once and released by its own three-stage synchronizer"
+
+# register handshake between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_regs.acknowledge", "u_regs.running"]
+reason = "four-phase request and acknowledge, and the core side's running flag, each a level through rtd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_held.value"]
+to = ["u_regs.u_access.value"]
+reason = "held access word, loaded before the request rises and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_read.value"]
+to = ["u_ahb.u_read.value"]
+reason = "read word, loaded before the acknowledge rises and taken on the synchronized acknowledge"
+
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
