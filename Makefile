@@ -11,21 +11,27 @@ $(shell mkdir -p build)
 include tools/tools.mk
 include tools/top.mk
 include tools/eco.mk
+include tools/spares.mk
+include tools/trial.mk
 -include tools/checks.mk
 include mk/checks.mk
 include mk/views.mk
-# The hand-off SDC of release 1.1 comes from its sign-off run.
-HANDOFF_SDC_SIGNOFF ?= build/signoff/rtd_top_eco
+include mk/trial.mk
+# The hand-off SDCs of release 1.2 come from both levels' sign-off runs.
+HANDOFF_SDC_SIGNOFF ?= build/signoff/rtd_top_spares
+HANDOFF_SDC_SLICE_SIGNOFF ?= build/signoff/rtd_slice_spares
+HANDOFF_SDC_SLICE_VIEWS ?= build/rtd_slice_spares/views
 include mk/handoff_sdc.mk
 include mk/bench.mk
 
-.PHONY: help test test-function test-early test-flow model signoff signoff-release-1.0 views bumps top-ir-map
+.PHONY: help test test-function test-early test-flow model signoff signoff-release-1.1 signoff-release-1.0 views bumps top-ir-map
 
 help:
 	@echo "make test       the checks that CI runs"
 	@echo "make model      model check of the messages and the update pipeline"
 	@echo "make bench-extra  the bench at LINKS = 16 and 32 and the counters' wrap (BENCH_VERILATOR=1 adds Verilator)"
-	@echo "make signoff    every level from a clean checkout to GDS, release 1.1's ECO, then sign-off"
+	@echo "make signoff    release 1.2 from a clean checkout: both levels to GDS, release 1.1's ECO, the spare cells, sign-off"
+	@echo "make signoff-release-1.1  release 1.1's top signed off as released, after make signoff"
 	@echo "make signoff-release-1.0  release 1.0's top signed off as released, after make signoff"
 	@echo "make views      hand-off views of both levels"
 	@echo "make top-ir-map the top's static drop by layer and region, from its last sign-off run"
@@ -38,6 +44,11 @@ test-function:
 	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_top_function
 	$(MAKE) eco-src
 	signoff run signoff/rtd_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_eco_function
+	for config in rtd_slice_spares rtd_top_spares rtd_slice_trial rtd_top_trial; do \
+	  signoff validate signoff/$$config.toml || exit 1; \
+	done
+	signoff run signoff/rtd_slice_spares.toml --only lock --out build/signoff/ci_slice_spares_lock
+	signoff run signoff/rtd_top_spares.toml --only lock --out build/signoff/ci_top_spares_lock
 	$(MAKE) bench-extra
 
 test-flow: slice-ci
@@ -80,31 +91,51 @@ model:
 
 # every level from a clean checkout to GDS, the ECOs, the sign-off runs and our
 # own checks; every step runs, and the target fails at the end if any failed.
-# The slice's ECO reads the parasitics of its first sign-off run, and the top
-# needs the slice's passing run on the same GDS. Release 1.0's top is built
-# through its flow, and release 1.1 is edited into it and signed off; that is
-# the top handed off. SIGNOFF_FLAGS=--record writes the figures of the slice's
-# second run and of release 1.1's run to runs/signoff.csv.
+# The slice's ECO reads sign-off's parasitics of the slice as routed. Release 1.0's
+# top is built through its flow, release 1.1 is edited into it, and release 1.2
+# adds spare cells to the released slice and to release 1.1's top. Both levels
+# of release 1.2 are signed off and handed off. SIGNOFF_FLAGS=--record writes
+# the figures of release 1.2's runs to runs/signoff.csv.
 signoff:
 	@failed=""; \
 	$(MAKE) slice-gds slice-views || failed="$$failed slice-gds"; \
-	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtd_slice || true; \
+	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) --only parasitics --out build/signoff/rtd_slice || failed="$$failed slice-parasitics"; \
 	$(MAKE) slice-eco || failed="$$failed slice-eco"; \
-	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_slice || failed="$$failed signoff-slice"; \
 	$(MAKE) top-gds top-views bumps || failed="$$failed top-gds"; \
 	$(MAKE) eco-gds || failed="$$failed eco-gds"; \
-	signoff run signoff/rtd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_top_eco || failed="$$failed signoff-eco"; \
-	for step in eco-flat eco-bus-check eco-checks eco-bench eco-views handoff-sdc views; do \
+	$(MAKE) spares-slice || failed="$$failed spares-slice"; \
+	signoff run signoff/rtd_slice_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_slice_spares || failed="$$failed signoff-slice"; \
+	$(MAKE) spares-top || failed="$$failed spares-top"; \
+	signoff run signoff/rtd_top_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_top_spares || failed="$$failed signoff-top"; \
+	for step in spares-flat spares-bus-check spares-checks spares-views handoff-sdc spare-inventory views; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Release 1.1's top signed off as it was released, after make signoff has built the levels: the
+# released slice's second run, which the top's check of its levels reads, then the top with its
+# own checks and views. Its views go to build/handoff_1_1.
+signoff-release-1.1:
+	@failed=""; \
+	$(MAKE) slice-gds slice-views eco-gds || failed="$$failed eco-gds"; \
+	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_slice || failed="$$failed signoff-slice"; \
+	signoff run signoff/rtd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_top_eco || failed="$$failed signoff-eco"; \
+	for step in eco-flat eco-bus-check eco-checks eco-bench eco-views; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	$(MAKE) handoff-sdc HANDOFF_SDC_SIGNOFF=build/signoff/rtd_top_eco HANDOFF_SDC_SLICE_SIGNOFF=build/signoff/rtd_slice \
+	  HANDOFF_SDC_SLICE_VIEWS=build/rtd_slice/views HANDOFF_SDC_OUT=build/handoff_sdc_1_1 || failed="$$failed handoff-sdc"; \
+	$(MAKE) views HANDOFF_RELEASE=1.1 || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "signoff-release-1.1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-release-1.1: every step passed"
+
 # Release 1.0's top signed off as it was released, with its own checks and views, after make
 # signoff has built the slice and the top. Its views go to build/handoff_1_0.
 signoff-release-1.0:
 	@failed=""; \
-	$(MAKE) top-gds top-views bumps || failed="$$failed top-gds"; \
+	$(MAKE) slice-gds slice-views top-gds top-views bumps || failed="$$failed top-gds"; \
+	signoff run signoff/rtd_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_slice || failed="$$failed signoff-slice"; \
 	signoff run signoff/rtd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtd_top || failed="$$failed signoff-top"; \
 	for step in top-flat top-bus-check checks; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \

@@ -1,4 +1,4 @@
-# The project's own checks of what sign-off does not measure: scan shift, reset X and targets
+# The project's own checks of what sign-off does not measure: scan shift, reset X, targets and spares
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(CHECKS_ROOT)/tools/checks.mk
 
@@ -9,12 +9,18 @@ CHECK_TIMEOUT ?= 1500
 SLICE_NETLIST ?= $(CHECKS_ROOT)/build/rtd_slice/final/rtd_slice.v
 TOP_NETLIST ?= $(CHECKS_ROOT)/build/rtd_top/final/rtd_top.v
 
-.PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl check-reset-x-gates check-targets
+.PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl check-reset-x-gates check-targets \
+	check-spares check-spares-bad check-scan-spares-bad spare-inventory
+
+# Releases 1.0 and 1.1 hold no spare cells, so the spare reach runs only with SPARES=1, which
+# release 1.2 sets together with its own databases (SLICE_DEF, TOP_DEF, netlists, parasitics).
+SPARES ?= 0
+CHECK_LIST := check-scan check-reset-x check-targets $(if $(filter 1,$(SPARES)),check-spares)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
 	@failed=""; \
-	for check in check-scan check-reset-x check-targets; do \
+	for check in $(CHECK_LIST); do \
 	  $(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi
@@ -38,18 +44,19 @@ $(CHECKS)/cells/models.stamp: $(KIT_MODELS)
 # Each level's chains are traced in its netlist, shifted in simulation and the two compared.
 SCAN_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_MODEL := $(CHECKS_ROOT)/model/fakeram7_64x256.sv
+SCAN_OUT ?= $(CHECKS)/scan
 scan_tool = python3 $(CHECKS_ROOT)/scripts/scan_shift.py
 
 # $(call scan_level,NAME,NETLISTS,BLOCKS,DEFINES)
 define scan_level
-	mkdir -p $(CHECKS)/scan
-	rm -f $(CHECKS)/scan/$(1).json $(CHECKS)/scan/$(1).log
+	mkdir -p $(SCAN_OUT)
+	rm -f $(SCAN_OUT)/$(1).json $(SCAN_OUT)/$(1).log
 	$(scan_tool) trace --netlist $(lastword $(2)) --top $(1) $(addprefix --block ,$(3)) $(addprefix --lef ,$(SCAN_LEFS)) \
-	  --json $(CHECKS)/scan/$(1).json
+	  --json $(SCAN_OUT)/$(1).json
 	cd $(CHECKS_ROOT) && timeout $(CHECK_TIMEOUT) $(call check_simulate_gates,$(CELL_MODELS),$(SRAM_MODEL) $(2) \
-	  tests/scan_shift_tb.sv,scan_shift_tb,$(4),+longest=$$($(scan_tool) longest --json $(CHECKS)/scan/$(1).json),\
-	  $(CHECKS)/scan/$(1).log) || { status=$$?; tail -5 $(CHECKS)/scan/$(1).log; echo "scan: FAIL the simulation of $(1) ended with status $$status"; exit 1; }
-	$(scan_tool) judge --json $(CHECKS)/scan/$(1).json --log $(CHECKS)/scan/$(1).log
+	  tests/scan_shift_tb.sv,scan_shift_tb,$(4),+longest=$$($(scan_tool) longest --json $(SCAN_OUT)/$(1).json),\
+	  $(SCAN_OUT)/$(1).log) || { status=$$?; tail -5 $(SCAN_OUT)/$(1).log; echo "scan: FAIL the simulation of $(1) ended with status $$status"; exit 1; }
+	$(scan_tool) judge --json $(SCAN_OUT)/$(1).json --log $(SCAN_OUT)/$(1).log
 endef
 
 check-scan-slice: $(CHECKS)/cells/models.stamp
@@ -122,4 +129,88 @@ check-targets:
 	  grep '^hop' $(CHECKS)/targets/$$corner.log > $(CHECKS)/targets/$$corner.arrivals; \
 	done; \
 	$(targets_tool) skew $(foreach corner,$(HOP_CORNERS),--arrivals $(CHECKS)/targets/$(corner).arrivals) || status=1; \
+	exit $$status
+
+# Spare cells
+# Every standard cell of a level must have a whole cluster within the reach, which the DEF
+# gives. The top's DEF needs the slice's abstract for the slice instances.
+SPARE_LEFS ?= $(SCAN_LEFS)
+reach_tool = python3 $(CHECKS_ROOT)/scripts/spare_reach.py
+inventory_tool = python3 $(CHECKS_ROOT)/scripts/spare_inventory.py
+
+check-spares:
+	mkdir -p $(CHECKS)/spares
+	status=0; \
+	$(reach_tool) --def $(SLICE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --report $(CHECKS)/spares/rtd_slice.clusters \
+	  > $(CHECKS)/spares/rtd_slice.log 2>&1 || status=1; \
+	cat $(CHECKS)/spares/rtd_slice.log; \
+	$(reach_tool) --def $(TOP_DEF) $(addprefix --lef ,$(SPARE_LEFS) $(SLICE_ABSTRACT)) --report $(CHECKS)/spares/rtd_top.clusters \
+	  > $(CHECKS)/spares/rtd_top.log 2>&1 || status=1; \
+	cat $(CHECKS)/spares/rtd_top.log; \
+	exit $$status
+
+# The reach must fail on a copy of the slice without the cluster that serves its worst cell.
+# The copy drops that cluster's cells and tie net and corrects both section counts.
+SPARES_BAD := $(CHECKS)/spares/bad
+
+check-spares-bad:
+	mkdir -p $(SPARES_BAD)
+	$(reach_tool) --def $(SLICE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) > $(SPARES_BAD)/start.log 2>&1 \
+	  || { cat $(SPARES_BAD)/start.log; echo "spares: FAIL the slice itself fails, so it cannot be spoiled"; exit 1; }
+	cluster=$$(sed -n 's/.* reach .* from cluster \(c[0-9]*\) .*/\1/p' $(SPARES_BAD)/start.log); \
+	test -n "$$cluster" || { echo "spares: FAIL no worst cluster in $(SPARES_BAD)/start.log"; exit 1; }; \
+	awk -v cell="spare_$${cluster}_" -v net="spare_$${cluster}_lo" ' \
+	  NR == FNR { \
+	    if ($$1 == "COMPONENTS" || $$1 == "NETS") section = $$1; \
+	    else if ($$1 == "END") section = ""; \
+	    else if ($$1 == "-" && section == "COMPONENTS" && index($$2, cell) == 1) cells++; \
+	    else if ($$1 == "-" && section == "NETS" && $$2 == net) nets++; \
+	    next; \
+	  } \
+	  $$1 == "COMPONENTS" { print "COMPONENTS", $$2 - cells, ";"; section = $$1; next } \
+	  $$1 == "NETS" { print "NETS", $$2 - nets, ";"; section = $$1; next } \
+	  $$1 == "END" { section = "" } \
+	  $$1 == "-" && (section == "COMPONENTS" && index($$2, cell) == 1 || section == "NETS" && $$2 == net) { skip = 1 } \
+	  skip { if ($$0 ~ /;[ \t]*$$/) skip = 0; next } \
+	  { print }' $(SLICE_DEF) $(SLICE_DEF) > $(SPARES_BAD)/rtd_slice.def || exit 1; \
+	echo "spares: $$cluster taken out of $(SPARES_BAD)/rtd_slice.def"; \
+	$(reach_tool) --def $(SPARES_BAD)/rtd_slice.def $(addprefix --lef ,$(SPARE_LEFS)) > $(SPARES_BAD)/spoiled.log 2>&1; \
+	status=$$?; \
+	cat $(SPARES_BAD)/spoiled.log; \
+	if [ $$status -eq 1 ] && grep -q "FAIL .* reach .* beyond the bound" $(SPARES_BAD)/spoiled.log; then \
+	  echo "spares: the reach check fails without $$cluster, as it must"; \
+	else \
+	  echo "spares: FAIL the reach check did not fail on the reach without $$cluster (status $$status)"; exit 1; \
+	fi
+
+# The scan check must fail on a copy of the slice's netlist whose spare flop spare_c0_dff0
+# takes its D from scan_en instead of its tie net.
+check-scan-spares-bad: $(CHECKS)/cells/models.stamp
+	mkdir -p $(SPARES_BAD)
+	sed '/ spare_c0_dff0 (/,/;/ s/\.D(spare_c0_lo)/.D(scan_en)/' $(SLICE_NETLIST) > $(SPARES_BAD)/rtd_slice.v
+	! cmp -s $(SLICE_NETLIST) $(SPARES_BAD)/rtd_slice.v || { echo "scan: FAIL no spare_c0_dff0 D on spare_c0_lo in $(SLICE_NETLIST)"; exit 1; }
+	$(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk check-scan-slice SLICE_NETLIST=$(SPARES_BAD)/rtd_slice.v SCAN_OUT=$(SPARES_BAD)/scan \
+	  > $(SPARES_BAD)/scan.log 2>&1; \
+	status=$$?; \
+	grep '^scan:' $(SPARES_BAD)/scan.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL spare flop spare_c0_dff0 D is on scan_en" $(SPARES_BAD)/scan.log; then \
+	  echo "scan: the check fails on the spoiled spare flop, as it must"; \
+	else \
+	  echo "scan: FAIL the check did not fail on the spoiled spare flop (status $$status)"; exit 1; \
+	fi
+
+# Inventory for the hand-off, one CSV a level, from release 1.2's final databases
+SPARE_INVENTORY ?= $(CHECKS_ROOT)/build/handoff_spares
+INVENTORY_SLICE_DEF ?= $(CHECKS_ROOT)/build/rtd_slice_spares/final/rtd_slice.def
+INVENTORY_TOP_DEF ?= $(CHECKS_ROOT)/build/rtd_top_spares/final/rtd_top.def
+INVENTORY_SLICE_ABSTRACT ?= $(CHECKS_ROOT)/build/rtd_slice_spares/views/rtd_slice.lef
+
+spare-inventory:
+	mkdir -p $(SPARE_INVENTORY)
+	cd $(CHECKS_ROOT) || exit 1; \
+	status=0; \
+	$(inventory_tool) --def $(INVENTORY_SLICE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
+	  --out $(SPARE_INVENTORY)/rtd_slice_spares.csv || status=1; \
+	$(inventory_tool) --def $(INVENTORY_TOP_DEF) $(addprefix --lef ,$(SPARE_LEFS) $(INVENTORY_SLICE_ABSTRACT)) \
+	  --out $(SPARE_INVENTORY)/rtd_top_spares.csv || status=1; \
 	exit $$status

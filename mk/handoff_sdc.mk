@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_SDC_LEVELS ?= rtd_top rtd_slice
 HANDOFF_SDC_SIGNOFF ?= build/signoff/rtd_top
 HANDOFF_SDC_SLICE_SIGNOFF ?= build/signoff/rtd_slice
+HANDOFF_SDC_SLICE_VIEWS ?= build/rtd_slice/views
 HANDOFF_SDC_OUT ?= build/handoff_sdc
 HANDOFF_SDC_THREADS ?= 4
 HANDOFF_SDC_JOBS ?= 6
@@ -18,7 +19,7 @@ HANDOFF_SDC_TO := $(call handoff_sdc_path,$(HANDOFF_SDC_OUT))
 # sign-off folders and hardened blocks by level
 handoff_sdc_from_rtd_top := $(call handoff_sdc_path,$(HANDOFF_SDC_SIGNOFF))
 handoff_sdc_from_rtd_slice := $(call handoff_sdc_path,$(HANDOFF_SDC_SLICE_SIGNOFF))
-handoff_sdc_blocks_rtd_top = $(HANDOFF_SDC_ROOT)/build/rtd_slice/views/rtd_slice_$(1).lib
+handoff_sdc_blocks_rtd_top = $(call handoff_sdc_path,$(HANDOFF_SDC_SLICE_VIEWS))/rtd_slice_$(1).lib
 handoff_sdc_blocks_rtd_slice =
 
 # The kit's cells of one corner as sign-off reads them: its clock gates without the condition on
@@ -67,6 +68,7 @@ handoff-sdc: $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_libs,$(c
 	rm -rf $(foreach level,$(HANDOFF_SDC_LEVELS),$(HANDOFF_SDC_TO)/work/$(level).* $(HANDOFF_SDC_TO)/$(level).*.sdc) $(HANDOFF_SDC_TO)/summary.txt
 	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) -f $(HANDOFF_SDC_MAKEFILE) SHELL=$(SHELL) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SDC_SIGNOFF=$(HANDOFF_SDC_SIGNOFF) HANDOFF_SDC_SLICE_SIGNOFF=$(HANDOFF_SDC_SLICE_SIGNOFF) \
+	  HANDOFF_SDC_SLICE_VIEWS=$(HANDOFF_SDC_SLICE_VIEWS) \
 	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_OUT) HANDOFF_SDC_THREADS=$(HANDOFF_SDC_THREADS) "HANDOFF_SDC_LEVELS=$(HANDOFF_SDC_LEVELS)" \
 	  $(addprefix handoff-sdc-session/,$(HANDOFF_SDC_SESSIONS))
 	@{ $(foreach session,$(HANDOFF_SDC_SESSIONS),$(call handoff_sdc_report,$(session))) } | tee $(HANDOFF_SDC_TO)/summary.txt; \

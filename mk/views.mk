@@ -4,29 +4,44 @@ HANDOFF_LEVELS := rtd_slice rtd_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# Release 1.1 hands off the top edited by its ECO, and both levels' constraints stand alone, one
-# file a mode and corner. Release 1.0's views can still be gathered (HANDOFF_RELEASE=1.0). The
-# slice's layout is the same in both.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 hands off both levels with their spare cells, and both levels' constraints stand
+# alone, one file a mode and corner. The views of releases 1.1 and 1.0 can still be gathered
+# (HANDOFF_RELEASE=1.1 or 1.0), each into a folder of its own.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(VIEWS_ROOT)/build/handoff_1_0
 build_rtd_top := $(VIEWS_ROOT)/build/rtd_top
 signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top
-sdc_rtd_top = $(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/rtd_top.$(mode).sdc:rtd_top.$(mode).sdc)
-else
-HANDOFF := $(VIEWS_ROOT)/build/handoff
-build_rtd_top := $(VIEWS_ROOT)/build/rtd_top_eco
-signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top_eco
-sdc_rtd_top = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	$(VIEWS_ROOT)/build/handoff_sdc/rtd_top.$(mode).$(corner).sdc:rtd_top.$(mode).$(corner).sdc))
-endif
 build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice
 signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice
-ifeq ($(HANDOFF_RELEASE),1.0)
+sdc_rtd_top = $(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/rtd_top.$(mode).sdc:rtd_top.$(mode).sdc)
 sdc_rtd_slice = $(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/rtd_slice.$(mode).sdc:rtd_slice.$(mode).sdc)
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF := $(VIEWS_ROOT)/build/handoff_1_1
+HANDOFF_SDC_FROM := $(VIEWS_ROOT)/build/handoff_sdc_1_1
+build_rtd_top := $(VIEWS_ROOT)/build/rtd_top_eco
+signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top_eco
+build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice
+signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice
 else
-sdc_rtd_slice = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	$(VIEWS_ROOT)/build/handoff_sdc/rtd_slice.$(mode).$(corner).sdc:rtd_slice.$(mode).$(corner).sdc))
+HANDOFF := $(VIEWS_ROOT)/build/handoff
+HANDOFF_SDC_FROM := $(VIEWS_ROOT)/build/handoff_sdc
+build_rtd_top := $(VIEWS_ROOT)/build/rtd_top_spares
+signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top_spares
+build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice_spares
+signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice_spares
+endif
+ifneq ($(HANDOFF_RELEASE),1.0)
+sdc_level = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_SDC_FROM)/$(1).$(mode).$(corner).sdc:$(1).$(mode).$(corner).sdc))
+sdc_rtd_top = $(call sdc_level,rtd_top)
+sdc_rtd_slice = $(call sdc_level,rtd_slice)
+endif
+
+# Release 1.2's spare inventory of each level, from scripts/spare_inventory.py
+ifeq ($(HANDOFF_RELEASE),1.2)
+spares_rtd_top = $(VIEWS_ROOT)/build/handoff_spares/rtd_top_spares.csv:rtd_top_spares.csv
+spares_rtd_slice = $(VIEWS_ROOT)/build/handoff_spares/rtd_slice_spares.csv:rtd_slice_spares.csv
 endif
 
 # The views of one level, each as SOURCE:NAME in the hand-off folder
@@ -36,7 +51,8 @@ level_views = \
 	$(foreach corner,$(HANDOFF_CORNERS),$(build_$(1))/views/$(1)_$(corner).lib:$(1)_$(corner).lib) \
 	$(build_$(1))/final/$(1).v:$(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(signoff_$(1))/parasitics/$(corner).spef:$(1)_$(corner).spef) \
-	$(sdc_$(1))
+	$(sdc_$(1)) \
+	$(spares_$(1))
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call level_views,$(level)))) \
 	rtd_top/$(VIEWS_ROOT)/flow/rtd_top/bus_plan.csv:bus_plan.csv

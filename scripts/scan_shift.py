@@ -295,6 +295,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 RESET_FLOP = re.compile(r"^DFFASRHQN")
+SPARE = re.compile(r"^spare_c(\d+)_\w+$")
+SPARE_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 class Level:
@@ -307,6 +309,7 @@ class Level:
         self.clock_of_net = {}
         self.errors = []
         self.chains = []
+        self.on_chain = {}
 
     def cell(self, instance_name):
         return self.netlist.instances[instance_name].cell
@@ -470,9 +473,36 @@ class Level:
         if sorted(ports_out) != sorted(f"{scan_out}[{index}]" for index in indices):
             self.errors.append(f"{scan_in} and {scan_out} differ in width")
         for instance_name, instance in self.netlist.instances.items():
-            if SCAN_FLOP.match(instance.cell) and instance_name not in on_chain:
+            if SCAN_FLOP.match(instance.cell) and instance_name not in on_chain and not SPARE.match(instance_name):
                 self.errors.append(f"scan flop {instance_name} is on no chain")
+        self.on_chain = on_chain
         return on_chain
+
+    def spare_flops(self):
+        """Spare flops, which stay off the chains with every input on their own cluster's tie net."""
+        flops = []
+        errors = []
+        ties = {}
+        for instance_name, instance in self.netlist.instances.items():
+            match = SPARE.match(instance_name)
+            if not match or not SEQUENTIAL.match(instance.cell) or CLOCK_GATE.match(instance.cell):
+                continue
+            flops.append(instance_name)
+            cluster = match.group(1)
+            tie_net = f"spare_c{cluster}_lo"
+            if instance_name in self.on_chain:
+                errors.append(f"spare flop {instance_name} is on chain {self.on_chain[instance_name]}")
+            for pin in SPARE_FLOP_INPUTS:
+                net = self.netlist.pin_net(instance_name, pin)
+                if net != tie_net:
+                    errors.append(f"spare flop {instance_name} {pin} is on {net or 'no net'}, not its tie net {tie_net}")
+            if cluster not in ties:
+                ties[cluster] = self.netlist.driver.get(tie_net)
+                if ties[cluster] != (f"spare_c{cluster}_tie", "L"):
+                    driver = "/".join(str(part) for part in ties[cluster]) if ties[cluster] else "nothing"
+                    errors.append(f"tie net {tie_net} is driven by {driver}, not spare_c{cluster}_tie/L")
+        return sorted(flops, key=lambda name: [int(part) if part.isdigit() else part
+                                                for part in re.split(r"(\d+)", name)]), errors
 
 
 # Targets of the chains
@@ -526,36 +556,52 @@ def judge_structure(level, is_top):
         if last in stages or ("/" in last and "*/" + last.split("/", 1)[1] in stages):
             errors.append(f"chain {index} ends on the synchronizer first stage {last}")
 
+    spares, spare_errors = level.spare_flops()
+    errors.extend(spare_errors)
+
     unscanned = []
+    spare_names = set(spares)
     for instance_name, instance in level.netlist.instances.items():
+        if instance_name in spare_names:
+            continue
         if SEQUENTIAL.match(instance.cell) and not SCAN_FLOP.match(instance.cell) and not CLOCK_GATE.match(instance.cell):
             if RESET_FLOP.match(instance.cell):
                 unscanned.append(instance_name)
             else:
                 errors.append(f"flop {instance_name} ({instance.cell}) is not a scan flop")
-    return errors, sorted(stages), unscanned
+    return errors, sorted(stages), unscanned, spares
 
 
 def trace_command(arguments):
     directions = lef_pin_directions(arguments.lef)
     blocks = {}
+    block_spare_flops = {}
     for entry in arguments.block:
         name, path = entry.split("=", 1)
         block = load_level(path, name, directions, {})
-        block_errors, _, _ = judge_structure(block, False)
+        block_errors, _, _, block_spares = judge_structure(block, False)
         if block_errors:
             raise ValueError(f"the block {name} fails its own trace: {block_errors[0]}")
         blocks[name] = block
+        block_spare_flops[name] = len(block_spares)
         directions[name] = block_directions(block)
 
     level = load_level(arguments.netlist, arguments.top, directions, blocks)
-    errors, stages, unscanned = judge_structure(level, bool(blocks))
+    errors, stages, unscanned, spares = judge_structure(level, bool(blocks))
     for chain in level.chains:
         clocks = ",".join(chain["clocks"]) or "none"
         print(f"scan: {arguments.top} chain {chain['index']} length {chain['length']} invert {chain['invert']} "
               f"clock {clocks} last {chain['last']}")
     print(f"scan: {arguments.top} synchronizer first stages: {', '.join(stages) or 'none'}")
-    print(f"scan: {arguments.top} flops outside the chains: {len(unscanned)} with asynchronous clear")
+    print(f"scan: {arguments.top} flops outside the chains: {len(unscanned)} with asynchronous clear, "
+          f"{len(spares)} spare")
+    for start in range(0, len(spares), 8):
+        print(f"scan: {arguments.top} spare flops: {' '.join(spares[start:start + 8])}")
+    for name, count in block_spare_flops.items():
+        if count:
+            print(f"scan: {arguments.top} block {name} holds {count} spare flops, every input on its tie net")
+        else:
+            print(f"scan: {arguments.top} block {name} holds no spare flop")
     for error in errors[:40]:
         print(f"scan: FAIL {error}")
     if len(errors) > 40:
@@ -566,7 +612,9 @@ def trace_command(arguments):
     # Faults go into the record, and the judge fails on them after the shift has run.
     with open(arguments.json, "w") as handle:
         json.dump({"top": arguments.top, "chains": chains, "errors": errors,
-                   "longest": max([chain["length"] for chain in chains] or [0])}, handle, indent=1)
+                   "longest": max([chain["length"] for chain in chains] or [0]),
+                   "spare_flop_count": len(spares), "spare_flops": spares,
+                   "block_spare_flops": block_spare_flops}, handle, indent=1)
     return 0
 
 
@@ -614,6 +662,8 @@ def judge_command(arguments):
     for index in measured:
         if index not in expected:
             failures.append(f"chain {index} was simulated but not traced")
+    if traced.get("spare_flop_count"):
+        print(f"scan: {traced['top']} {traced['spare_flop_count']} spare flops off the chains, named in {arguments.json}")
     for failure in failures:
         print(f"scan: FAIL {failure}")
     for error in traced["errors"][:40]:

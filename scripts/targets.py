@@ -19,6 +19,7 @@ EAST_SLICES = ["u_slice_4", "u_slice_5", "u_slice_6", "u_slice_7"]
 HOP_SPREAD_PS = max(0.05 * PERIOD_PS, 30.0)
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 
 
 class Failures(list):
@@ -119,6 +120,8 @@ def utilization(arguments, failures):
     core_area = (x_high - x_low) * (y_high - y_low) / units / units
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
+    spares = 0
     left_out = 0
     for name, master, *_ in layout["components"]:
         if master not in macros:
@@ -128,14 +131,21 @@ def utilization(arguments, failures):
             macro_area += width * height
         elif kind == "CORE SPACER" or PHYSICAL.match(master) and not master.startswith("TAPCELL"):
             left_out += 1
+        elif name.startswith(SPARE_PREFIX):
+            spare_area += width * height
+            spares += 1
         else:
             cell_area += width * height
-    percent = 100.0 * (cell_area + macro_area) / core_area
+    # Spare cells take rows like any other, so the judged figure holds them.
+    percent = 100.0 * (cell_area + spare_area + macro_area) / core_area
+    own = 100.0 * (cell_area + macro_area) / core_area
     print(f"targets: slice core {core_area:.1f} um2, standard cells {cell_area:.1f} um2 with taps and buffers, "
-          f"macros {macro_area:.1f} um2, {left_out} fill and decap cells left out")
+          f"macros {macro_area:.1f} um2, {spares} spare cells {spare_area:.1f} um2, "
+          f"{left_out} fill and decap cells left out")
     low, high = UTILIZATION_RANGE
     failures.check(low <= percent <= high,
-                   f"slice utilization {percent:.1f}% (target {UTILIZATION_TARGET:.0f}%, accepted {low:.0f} to {high:.0f}%)")
+                   f"slice utilization {percent:.1f}% (target {UTILIZATION_TARGET:.0f}%, accepted {low:.0f} to {high:.0f}%); "
+                   f"{own:.1f}% without the {spares} spare cells")
 
 
 # Channels between slice rows
@@ -188,9 +198,13 @@ def slvt(arguments, failures):
         modules = read_modules(path)
         for name, module in modules.items():
             counts = {"R": 0, "L": 0, "SL": 0}
+            spares = 0
             for instance in module.instances:
                 match = re.search(r"_ASAP7_75t_(R|L|SL)$", instance.cell)
                 if not match or PHYSICAL.match(instance.cell):
+                    continue
+                if instance.name.startswith(SPARE_PREFIX):
+                    spares += 1
                     continue
                 counts[match.group(1)] += 1
             total = sum(counts.values())
@@ -199,7 +213,7 @@ def slvt(arguments, failures):
             share = 100.0 * counts["SL"] / total
             failures.check(share <= SLVT_LIMIT_PCT,
                            f"{name} SLVT {counts['SL']} of {total} cells, {share:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%); "
-                           f"LVT {counts['L']}, RVT {counts['R']}")
+                           f"LVT {counts['L']}, RVT {counts['R']}; {spares} spare cells apart")
 
 
 # Registers of the station-to-slice hop
