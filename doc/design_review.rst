@@ -283,3 +283,83 @@ and its sign-off.
      - Each rule stands once, in the interface document, and the
        specification's section Status names the clear decode.
      - documents only
+
+Release 1.2 spare cells
+-----------------------
+
+The plan for release 1.2 (spare cells at both levels, added as an ECO on the
+released databases with no function change) was reviewed in the same way
+before the change was specified, which gave S1 to S5. The review also found
+that sign-off's structure, equivalence and constraint checks accept tied
+spares, and that reconnecting a spare's M1 pins needs only V1 and M2, so that
+a metal-only fix can leave the base layers as they are. Run record 027 is the
+change and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop of the scan flop type on no chain failed the slice's scan
+       trace as an off-chain flop, and the top's trace stopped on the slice
+       about four hours into ``make signoff``.
+     - serious
+     - The spare flops are the only scan flops on no chain. The scan check
+       lists every ``spare_*`` flop apart and checks that its inputs are on
+       its cluster's tie net (specification, section Spare cells).
+     - the scan shift check on both 1.2 databases, and the negative scan test
+       in mk/checks.mk on a spare flop whose D is off its tie net (pending:
+       run record 027)
+   * - S2
+     - Release 1.1 edited only the north band, yet the top's worst setup fell
+       1.3 ps through the port budget's reference register, so a 1 ps budget
+       on every figure fails release 1.2, which edits both bands, the spine
+       and the slice's views.
+     - moderate
+     - The bars are the locked limits and the specification's: slack not
+       negative, port register skew within 47.05 ps, hop spread within 47 ps
+       and hold at least 1 ps at FF at each level and flat (specification,
+       section Spare cells). The run record gives each figure beside release
+       1.1's with the cause of every shift over 1 ps.
+     - the 1.2 sign-off runs of both levels, flat timing and the hop spread
+       and skew checks, in the run record's before-and-after table (pending:
+       run record 027)
+   * - S3
+     - A hold buffer from the repair, like release 1.1's on a scan input,
+       changes that flop's driver and adds a cell that ``spare_*`` does not
+       match, so a frozen netlist and a goal of exactly the spare count both
+       fail.
+     - serious
+     - The frozen table keeps logic instead of netlist, with only ``spare_*``
+       under except, and the cells added run from the spare count to that
+       count plus the repair's buffers, which the run record lists
+       (``signoff/rtd_slice_spares.toml``, ``signoff/rtd_top_spares.toml``).
+     - the frozen check and goals of each level's 1.2 sign-off run (pending:
+       run record 027)
+   * - S4
+     - With one INV a cluster, the trial's two inverters came from clusters
+       about 34 um apart in the north band, and their SS delays and the
+       detour added about 140 ps, so a path with 100 ps of slack ended near
+       −40 ps.
+     - moderate
+     - The trial takes one cluster's INV and NOR2, with the NOR2's other
+       input on the tie, on a path with at least 200 ps of setup slack, and
+       the added delay is computed beforehand from the SS Liberty
+       (specification, section Spare cells).
+     - the delay from ``scripts/trial_delay.py`` beside the one that the
+       trial's slack check measures (pending: run record 027)
+   * - S5
+     - About 80 tie nets in the top hold about 3,000 pins, and at release
+       1.1's rate of neighbours moved for each changed pin the router
+       reroutes about 2,000 nets, against a bound of about 350.
+     - moderate
+     - The bound on rerouted nets is set from ``signoff run --only frozen``
+       on each edited database, with the figure in a comment beside the
+       goal.
+     - the goals check of each level's 1.2 sign-off run (pending: run record
+       027)

@@ -9,11 +9,47 @@ The registers and scan chains are reached from the west edge. The Trapani-RTD
 interface document gives what is seen at the ports and registers, and the
 Trapani-RTD specification gives the design.
 
-The views handed off are those of release 1.1, which adds a software clear of
-the counters and a REVISION register to release 1.0 (commit e4514e2, run
-record 025). Release 1.1 was made as an ECO on the routed top of release 1.0
-and signed off on its own (run record 026). The README gives the figures with
-the runs that made them, and it keeps the list of open items.
+The views handed off are those of release 1.2, which adds spare cells to both
+levels for later metal-only fixes and changes no function. Release 1.1 added a
+software clear of the counters and a REVISION register to release 1.0 (commit
+e4514e2, run record 025), as an ECO on the routed top of release 1.0 signed
+off on its own (run record 026). Release 1.2 is an ECO in the same way, on the
+slice of release 1.0 and the top of release 1.1 (run record 027). The README
+gives the figures with the runs that made them, and it keeps the list of open
+items.
+
+Release 1.2
+-----------
+
+For an integrator, release 1.2 differs from release 1.1 as follows:
+
+* Both levels contain clusters of spare cells. Every spare input is tied low
+  by its cluster's tie cell and no spare output is connected. Their mix,
+  places, counts and use in a metal-only fix are given in the Trapani-RTD
+  specification, section Spare cells.
+* The GDS, netlists, SPEF and standalone SDC files of both levels are those
+  of the levels with spares.
+  In the netlists the spares appear as ``spare_c<N>_<kind>``, each cluster's
+  tie cell as ``spare_c<N>_tie`` and its tie net as ``spare_c<N>_lo``. The
+  top's netlist instantiates ``rtd_slice`` as before, so every slice
+  instance carries the slice's own spares. A chip netlist check that reports
+  open outputs or unclocked flops will list the spares, and those reports are
+  expected.
+* The slice's views are written again from the slice with spares. Its LEF is
+  byte-equal to that of release 1.0, and its Liberty models at SS, TT and FF
+  are extracted again. The top's views and sign-off read them.
+* The pins, pin order and outline of both levels are as released, and each
+  level's sign-off of release 1.2 holds them in its frozen check. The top's
+  bump points are those of release 1.1.
+* The hand-off holds a spare inventory for each level,
+  ``build/handoff/LEVEL/LEVEL_spares.csv`` (section Hand-off views).
+* Software sees no change (Trapani-RTD interface, section Releases), and the
+  scan chains are as in release 1.1 (section Scan).
+
+Timing and power of both levels are as released, within the figures below
+from each level's sign-off run of release 1.2.
+
+.. figures: run record 027
 
 Release 1.1
 -----------
@@ -55,9 +91,9 @@ levels and any rebuild of the top.
      - how it was made, and from what
      - what it leaves out
    * - GDS
-     - The final layout (``build/rtd_slice/final`` and, for the top of
-       release 1.1, ``build/rtd_top_eco/final``), streamed by KLayout with the
-       kit's cell layouts. The top is streamed with each slice as an empty
+     - The final layout of release 1.2 (``build/rtd_slice_spares/final`` and
+       ``build/rtd_top_spares/final``), streamed by KLayout with the kit's
+       cell layouts. The top is streamed with each slice as an empty
        cell, and the slice's GDS is then merged in at its eight places.
      - The SRAM (``fakeram7_64x256``) has no layout in the kit and stays an
        empty cell in each slice. The memory layout must be merged in before
@@ -85,7 +121,8 @@ levels and any rebuild of the top.
    * - netlist
      - Written from the final database before extraction. The top's netlist
        instantiates ``rtd_slice``, and the slice's netlist the SRAM.
-     - Fill cells and supply connections. Tap cells are kept.
+     - Fill cells and supply connections. Tap cells and spare cells are
+       kept.
    * - SPEF, SS, TT and FF
      - Sign-off's extraction of the final layout, with coupling capacitance
        and via resistance. The three corners hold the same values, because
@@ -100,6 +137,13 @@ levels and any rebuild of the top.
        They are in ps and fF.
      - Nothing of the constraints. The reference pin holds only for the
        database that the file was written from.
+   * - spare inventory
+     - ``LEVEL_spares.csv``, written by ``scripts/spare_inventory.py`` from
+       the final DEF (``make spare-inventory``). One row a spare cell gives
+       its name, kind, cell, lower left corner in um, orientation and tie
+       net. The script writes no file when an input of a spare is off its
+       cluster's tie net.
+     - Everything but the spares.
 
 The bus plan is handed over as ``flow/rtd_top/bus_plan.csv``, which the flow
 reads, together with the Trapani-RTD bus plan that describes it. Timing that
@@ -449,6 +493,11 @@ functional core reset must follow any shift.
 The lengths and inversions are those that ``make check-scan`` traced on the
 netlists of run record 017 and then saw in a shift simulation through each
 chain.
+
+The spare flops of release 1.2 (two in each cluster) are on no chain and never
+clocked, since their clock, data and scan pins are tied low. A test program's
+count of scan flops must leave them out. ``make check-scan`` lists them apart
+and checks each one's inputs on its tie net.
 
 ``scan_en`` drives the scan flops and clock gates of both levels through a
 buffer tree in the block. Sign-off holds that tree within the kit's 320 ps

@@ -268,7 +268,8 @@ Unused bits read 0 and are ignored on writes.
      - REVISION
      - RO
      - 0x00000101
-     - 15:8 = major release (1), 7:0 = minor release (1)
+     - 15:8 = major release (1), 7:0 = minor release (1) of the behaviour
+       at the ports and registers (section Releases)
    * - 0x020 + 4k
      - THRESHOLD[k], k = 0 to 7
      - RW
@@ -372,16 +373,24 @@ rely on either.
 Releases
 --------
 
-This document describes release 1.1. Release 1.0 differs from it in two
-points only. In release 1.0 the counters are read-only, so a write to one of
-them is answered ERROR and clears nothing, and address 0x008 is unmapped, so
-a read of REVISION is answered ERROR. All ports, timing and other registers
-are the same in both.
+This document describes releases 1.1 and 1.2, which are the same at the ports
+and registers. Release 1.2 adds spare cells inside both levels for later
+metal-only fixes (Trapani-RTD specification, section Spare cells). They are
+tied off and connected to nothing that software or a port can see, so nothing
+register-visible changed. REVISION gives the release of the behaviour at the
+ports and registers, not of the layout, and it therefore keeps release 1.1's
+value in release 1.2 (0x00000101). Software has no need to tell the two apart.
 
-A read of 0x008 therefore tells the releases apart, but only while the core
-side is running, because every access is answered ERROR during a core reset
-and the table clear. Software should first read ID. If that is answered OKAY,
-an ERROR from 0x008 means release 1.0.
+Release 1.0 differs from release 1.1 in two points only. In release 1.0 the
+counters are read-only, so a write to one of them is answered ERROR and clears
+nothing, and address 0x008 is unmapped, so a read of REVISION is answered
+ERROR. All ports, timing and other registers are the same in all three
+releases.
+
+A read of 0x008 therefore tells release 1.0 from the later ones, but only
+while the core side is running, because every access is answered ERROR during
+a core reset and the table clear. Software should first read ID. If that is
+answered OKAY, an ERROR from 0x008 means release 1.0.
 
 Resets
 ------

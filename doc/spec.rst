@@ -973,7 +973,8 @@ Scan
 Scan is full scan with SDFH flops. Each chain holds the flops of one clock
 domain and of one level, holds at most 2,500 flops, and does not end on
 the first stage of a synchronizer. The two reset synchronizers keep their
-asynchronous clear and stay out of the chains.
+asynchronous clear and stay out of the chains, and so do the spare flops
+(section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -998,6 +999,274 @@ scan flops are swapped in after the floorplan and the chains stitched by
 location after global placement. The SRAMs' ``ce_in`` and ``we_in`` are held
 off while ``scan_en`` is 1, which keeps the table unchanged during a shift. A
 functional reset must follow any shift.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a later fix can be made
+in metal only. Until then every change after release, release 1.1's
+included, needed new base layers. The spares are added as an ECO on the
+released databases (the slice of release 1.0 and the top of release 1.1).
+Every spare input is tied low and no spare output is connected, so the
+function is that of release 1.1.
+
+Clusters
+~~~~~~~~
+
+The spares come in clusters, each with one cell of each kind in the table
+below. The mix covers what a small fix needs and what release 1.1's ECO used
+(AND2 to AND5, NOR2 and NOR3, OR2, NAND2, AO21 and INV). A complex gate with
+some inputs left on the tie acts as a smaller gate, which lets one cluster
+build the wider functions. AO21 with B low, OA21 with A2 low and AO22 with B1
+and B2 low are each an AND2, so the AND2, AO21, OA21 and AO22 of one cluster
+in a chain make an AND5. The OR2 into the NOR2 makes a NOR3. All spares are
+RVT, which adds nothing to the SLVT share and keeps their leakage low, at
+drive x1 or x2 but for one BUFx4 kept for a repeater on a long wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 48
+
+   * - kind
+     - cell
+     - inputs on the tie
+     - use in a fix
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - none, it drives the tie net
+     - holds every input of the cluster low
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 1
+     - inversion, and the select of ``ao22`` as a multiplexer
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - buffer, hold delay
+   * - ``rbuf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - repeater on a long wire
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - NAND2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - NOR2, NOR3 behind ``or2``, or an inverter with one input low
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - 2
+     - AND2, and up to AND5 with ``ao21``, ``oa21`` and ``ao22``
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_R``
+     - 2
+     - OR2
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - 3
+     - AO21, or AND2 with B low
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - 3
+     - OA21, or AND2 with A2 low
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 2
+     - compare and parity, XNOR2 with ``inv``
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 4
+     - two-input multiplexer with ``inv`` on the select, or AND2
+   * - ``dff0``, ``dff1``
+     - ``SDFHx1_ASAP7_75t_R``, the levels' scan flop
+     - 4 each (CLK, D, SE, SI)
+     - a register bit or a pipeline stage
+   * - cluster
+     - 14 cells, 1.84 um²
+     - 31
+     -
+
+The tie cell holds every input of its cluster low, the flops' clock, data and
+scan pins included, so that no spare switches and no input floats. The flops'
+QN and all other outputs are left open, and the spare flops are on no chain
+and no clock net. The tie pins of a cluster load its tie net with about
+19.8 fF at SS, the sum of their input capacitances in the SS Liberty. The
+kit's Liberty gives ``TIELOx1_ASAP7_75t_R`` no ``max_capacitance``, so no
+limit applies to that load, and one tie cell serves a whole cluster. A tie net never switches,
+so its load costs neither power nor timing.
+
+The names say what a cell is:
+
+* ``spare_c<N>_<kind>`` for a spare, with the kind of the table
+  (``spare_c4_nor2``)
+* ``spare_c<N>_tie`` for the cluster's tie cell
+* ``spare_c<N>_lo`` for its tie net
+
+Clusters are numbered from ``c0`` along the lattice below, south to north and
+west to east, with the clusters that the reach adds after them.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+Every standard cell of a level must have a whole cluster within 30 um. The
+reach of a cell is the Manhattan distance from its centre to the centre of
+the farthest cell of its nearest cluster, where the nearest cluster is the
+one for which that distance is least. Fill, taps and the spares themselves
+are not served. The bound keeps the detour of a fix short. An INV and a NOR2
+in series, at a cluster 30 um away, add up to about 60 ps at SS (estimate).
+
+Clusters are placed on a lattice of points (26i, 26j) um with i + j even.
+This is a square lattice turned by 45 degrees, and the Manhattan discs of
+radius 26 um around its points tile the plane, so every place lies within
+26 um of a point. Once legalized, the cells of a cluster spread about 2 um
+from where they were put, which leaves a reach of about 28 um under the bound
+of 30 um. A pitch of 28 um would leave nothing for the spread, and a smaller
+pitch adds clusters roughly as the inverse square of the pitch.
+
+A point whose disc holds no standard cell gets no cluster. A served point's
+cluster goes to the standard cell nearest to the point, so that it lands in
+the rows. Where that cell lies more than a few microns from the point, as for
+a point over a macro or past the edge of a band, the reach can exceed 30 um.
+The stage therefore measures the reach after legalization, with every
+released cell locked, the fill out and the taps kept, and gives each cell
+still beyond 30 um a cluster of its own. It then drops each cluster whose
+served cells all have another cluster within 30 um, those that serve the
+fewest cells first, and numbers the rest again. The project's own checks
+measure the reach once more on each level's final layout
+(``scripts/spare_reach.py``), and they fail on any cell beyond 30 um.
+
+Counts
+~~~~~~
+
+A disc of the lattice covers 2 x 26² = 1,352 um². The rows of both levels are
+strips not much wider than a disc (the slice's band, bank channels and gaps,
+and the top's bands and spine), and a strip meets about twice as many discs
+as its area would fill. The clusters therefore follow from how the rows lie
+on the lattice rather than from their area. The table gives both, with the
+rest of the figures as each level's spare stage reported them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - ``rtd_slice``
+     - ``rtd_top``
+   * - rows served
+     - band, bank channels and gaps beside the six macros
+     - north band, south band and spine (the slices' area has no rows)
+   * - area of those rows, from the layout
+     - about 13,600 um²
+     - about 66,000 um²
+   * - discs that area would fill
+     - 10
+     - 49
+   * - standard cells served
+     - 24,428
+     - 63,089
+   * - lattice points that serve them
+     - 19
+     - 107
+   * - first measurement
+     - 14 cells beyond 30 um, reach 36.21 um
+     - 1 cell beyond 30 um, reach 30.08 um
+   * - clusters added, then dropped
+     - 3, then 3
+     - 1, then 25
+   * - clusters
+     - 19
+     - 83
+   * - spare cells
+     - 266
+     - 1,162
+   * - spare cell area
+     - 34.90 um²
+     - 152.48 um²
+   * - spares against the cells served
+     - 1.1%
+     - 1.8%
+   * - reach as built
+     - 29.35 um
+     - 29.94 um
+   * - utilization with spares (without)
+     - 53.21% (53.07%)
+     - 78.01% (77.95%)
+
+Utilization counts the spares, because they take rows like any other cell,
+and the slice's figure still rounds to the 53% of section Floorplan. In the
+top the slices count as macros. Elsewhere the spares are counted apart. The
+size figures (cells synthesized and placed, section Size estimate) and the
+SLVT share (section Timing budgets) name the design's own cells, and the
+checks give the spare count beside them.
+
+The spare flops are the only scan flops on no chain. The scan shift check
+lists every ``spare_*`` flop apart, and it fails unless the flop's CLK, D, SE
+and SI are on its cluster's tie net and that net is driven by the cluster's
+tie cell. Any other scan flop on no chain still fails the check.
+
+How they are added
+~~~~~~~~~~~~~~~~~~
+
+A stage for each level reads the released database, takes the fill out,
+places the clusters as above with every released cell locked, routes the tie
+nets incrementally and fills again. No released cell is moved, resized or
+removed. The slice's views are written again from the slice with spares, and
+the top's stage reads them.
+
+The router also moves neighbouring wires to reach the tie pins, which changes
+coupling. In release 1.1 such moves shifted a hold end by 0.7 ps. Each level
+is therefore repaired for hold on sign-off's parasitics of the edited
+database, with the spares held, and the repair may only add buffers in front
+of released pins. Hold must keep at least 1 ps at FF at each level and in flat
+timing, more than that shift.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A fix made with spares changes only wires and vias. It takes these steps:
+
+#. Take the cells from the cluster nearest the fix. The spare inventory of the
+   hand-off gives the place of every spare.
+#. Write the change as a list of reconnections, one to a line. ``net NAME``
+   makes a new net, and ``connect INSTANCE PIN NET`` moves a pin onto a net.
+   A spare's inputs move from its tie net to the nets of the fix, its output
+   goes onto a new net, and each load pin moves from its old net onto that
+   one. Inputs that the fix does not use stay on the tie.
+#. The stage (``flow/lib/spare_trial.tcl``) moves the pins, destroys the
+   wires of every touched net (the old net of each moved pin and each net
+   named in the list) and routes only those nets again. No cell is placed,
+   moved or removed, and the fill stays, so the base layers are unchanged.
+#. Sign-off holds the base layers and every cell against the database with
+   spares, and checks equivalence with the fix's RTL, the routing and the
+   timing.
+
+A fix that clocks a spare flop leaves that flop on no chain, and the scan
+check must then be told of it, because the check expects every spare flop's
+inputs on the tie.
+
+Release 1.2 proves these steps on a scratch copy of each level's database,
+which is not released. One cluster's INV and NOR2 go in series into a net,
+with the NOR2's other input left on the tie, so the load sees
+NOR2(¬x, 0) = x and the function is unchanged. The net is on a path with at
+least 200 ps of setup slack at SS, and the delay that the two cells and the
+detour add is computed beforehand from the SS Liberty and the layout
+(``scripts/trial_delay.py``). For a net ``x`` that drives the D pin of a
+register ``u_reg``, with cluster ``c4`` nearest, the list reads:
+
+.. code-block:: text
+
+   net trial_c4_inv_y
+   net trial_c4_nor2_y
+   connect spare_c4_inv A x
+   connect spare_c4_inv Y trial_c4_inv_y
+   connect spare_c4_nor2 B trial_c4_inv_y
+   connect spare_c4_nor2 Y trial_c4_nor2_y
+   connect u_reg D trial_c4_nor2_y
+
+The trial passes when sign-off's frozen, equivalence, routing and slack
+checks pass on it. Run record 027 gives the computed and the measured delay.
 
 Size estimate
 -------------
@@ -1100,6 +1369,10 @@ ECO edits the routed top of release 1.0 at named points: the clear-strobe
 decode of the register block, the counters' next value behind the kept
 incrementers, the 32 enable drivers of the counters' clock gates, the slave's
 decode and the read multiplexer.
+
+Release 1.2 (section Spare cells) is made the same way but changes no
+function, so it has no patch. Releases 1.0 and 1.1 can still be built and
+signed off as they were released.
 
 The outlines and band heights above were derived before layout and are
 estimates. The SRAM timing and the figures that rest on it remain estimates
