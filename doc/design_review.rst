@@ -289,10 +289,7 @@ Release 1.2 spare cells
 
 The plan for release 1.2 (spare cells at both levels, added as an ECO on the
 released databases with no function change) was reviewed in the same way
-before the change was specified, which gave S1 to S5. The review also found
-that sign-off's structure, equivalence and constraint checks accept tied
-spares, and that reconnecting a spare's M1 pins needs only V1 and M2, so that
-a metal-only fix can leave the base layers as they are. Run record 027 is the
+before the change was specified, which gave S1 to S5. Run record 027 is the
 change and its sign-off.
 
 .. list-table::

@@ -255,10 +255,10 @@ def power_tables(top_signoff, slice_report, top_report, limits):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-views", type=Path, default=Path("build/rtd_top_eco/views"))
-    parser.add_argument("--slice-views", type=Path, default=Path("build/rtd_slice/views"))
-    parser.add_argument("--top-signoff", type=Path, default=Path("build/signoff/rtd_top_eco"))
-    parser.add_argument("--slice-signoff", type=Path, default=Path("build/signoff/rtd_slice"))
+    parser.add_argument("--top-views", type=Path, default=Path("build/rtd_top_spares/views"))
+    parser.add_argument("--slice-views", type=Path, default=Path("build/rtd_slice_spares/views"))
+    parser.add_argument("--top-signoff", type=Path, default=Path("build/signoff/rtd_top_spares"))
+    parser.add_argument("--slice-signoff", type=Path, default=Path("build/signoff/rtd_slice_spares"))
     parser.add_argument("--limits", type=Path, default=Path("signoff"), help="folder of the limits files")
     parser.add_argument("--clock-slew", type=float, default=20.0, help="transition at the clock pins in ps")
     parser.add_argument("--out", type=Path, default=Path("doc/handoff"))
