@@ -310,8 +310,8 @@ change and its sign-off.
        lists every ``spare_*`` flop apart and checks that its inputs are on
        its cluster's tie net (specification, section Spare cells).
      - the scan shift check on both 1.2 databases, and the negative scan test
-       in mk/checks.mk on a spare flop whose D is off its tie net (pending:
-       run record 027)
+       in mk/checks.mk on a spare flop whose D is off its tie net, which
+       failed as it must (run record 027)
    * - S2
      - Release 1.1 edited only the north band, yet the top's worst setup fell
        1.3 ps through the port budget's reference register, so a 1 ps budget
@@ -324,8 +324,8 @@ change and its sign-off.
        section Spare cells). The run record gives each figure beside release
        1.1's with the cause of every shift over 1 ps.
      - the 1.2 sign-off runs of both levels, flat timing and the hop spread
-       and skew checks, in the run record's before-and-after table (pending:
-       run record 027)
+       and skew checks, in the run record's before-and-after table; no
+       figure moved by more than 1 ps (run record 027)
    * - S3
      - A hold buffer from the repair, like release 1.1's on a scan input,
        changes that flop's driver and adds a cell that ``spare_*`` does not
@@ -336,8 +336,9 @@ change and its sign-off.
        under except, and the cells added run from the spare count to that
        count plus the repair's buffers, which the run record lists
        (``signoff/rtd_slice_spares.toml``, ``signoff/rtd_top_spares.toml``).
-     - the frozen check and goals of each level's 1.2 sign-off run (pending:
-       run record 027)
+     - the frozen check and goals of each level's 1.2 sign-off run; the
+       repair added no buffer, and the cells added equal the spare count
+       (run record 027)
    * - S4
      - With one INV a cluster, the trial's two inverters came from clusters
        about 34 um apart in the north band, and their SS delays and the
@@ -349,7 +350,8 @@ change and its sign-off.
        the added delay is computed beforehand from the SS Liberty
        (specification, section Spare cells).
      - the delay from ``scripts/trial_delay.py`` beside the one that the
-       trial's slack check measures (pending: run record 027)
+       trial stage's timing measures: 31.9 and 33.5 ps in the slice, 40.0
+       and 44.5 ps in the top, whose slack check passed (run record 027)
    * - S5
      - About 80 tie nets in the top hold about 3,000 pins, and at release
        1.1's rate of neighbours moved for each changed pin the router
@@ -358,5 +360,5 @@ change and its sign-off.
      - The bound on rerouted nets is set from ``signoff run --only frozen``
        on each edited database, with the figure in a comment beside the
        goal.
-     - the goals check of each level's 1.2 sign-off run (pending: run record
-       027)
+     - the goals check of each level's 1.2 sign-off run: 78 nets rerouted
+       (at most 120) and 335 (at most 450) (run record 027)

@@ -49,7 +49,37 @@ For an integrator, release 1.2 differs from release 1.1 as follows:
 Timing and power of both levels are as released, within the figures below
 from each level's sign-off run of release 1.2.
 
-.. figures: run record 027
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off of release 1.2, run record 027)
+     - ``rtd_slice``
+     - ``rtd_top``
+   * - setup (func, SS), hold (FF)
+     - +86.3 ps, +10.3 ps
+     - +18.7 ps, +3.8 ps
+   * - port registers, farthest from the mean (SS, TT, FF)
+     -
+     - 27.2, 19.5, 15.4 ps (limit 47.05 ps)
+   * - flat timing of both levels (func SS setup, FF hold)
+     -
+     - +5.8 ps, +3.8 ps
+   * - static drop, VDD and VSS
+     - 0.252%, 0.253%
+     - 1.93%, 1.82%
+   * - power on the workload, TT
+     - 55.48 mW
+     - 479.8 mW, each slice counted at 55.48 mW
+   * - spare clusters, cells, area
+     - 19, 266, 34.90 um²
+     - 83, 1,162, 152.48 um² (besides the slices' own)
+   * - cell area, spares included
+     - 3,548.6 um²
+     - 11,808 um²
+
+Against release 1.1, no timing, skew, drop or power figure moved by more
+than 1 ps or its last reported digit (run record 027).
 
 Release 1.1
 -----------

@@ -42,3 +42,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 026,top,eco repair,12.6,0,-0.7,,0,,63089,"sign-off's extraction of the edited top read in our timing session; the hold miss is release 1.0's worst end, its capture clock 0.7 ps later; two hold buffers on scan inputs"
 026,slice,signoff,86.3,0,10.3,,0,3514,24428,"release 1.1 from a clean checkout, the slice as in release 1.0, SIGNOFF PASS with --release and the lock compared"
 026,top,signoff,18.1,0,3.8,,0,11655,63089,"release 1.1 ECO, SIGNOFF PASS rtd_top_eco with --release; frozen clean, 265 added, 41 removed, none resized or moved, 1,788 nets rerouted; port registers within 27.2 ps (SS); IR 1.93% VDD, 1.82% VSS; flat func SS +5.7 ps, FF hold +3.8 ps"
+027,slice,spares,86.3,0,10.3,,0,3549,24428,"release 1.2 spare stage on release 1.0's slice: 19 clusters, 266 spare cells (34.90 um2), reach 29.35 um, utilization 53.21%; SIGNOFF PASS rtd_slice_spares with --release from a clean checkout of 2044e83; frozen clean, 78 nets rerouted; IR 0.252% VDD, 0.253% VSS; cells counted without the spares"
+027,top,spares,18.7,0,3.8,,0,11808,63089,"release 1.2 spare stage on release 1.1's top: 83 clusters, 1,162 spare cells (152.48 um2), reach 29.94 um; SIGNOFF PASS rtd_top_spares with --release from a clean checkout of 2044e83; frozen clean, 335 nets rerouted; port registers within 27.2 ps (SS); IR 1.93% VDD, 1.82% VSS; flat func SS +5.8 ps, FF hold +3.8 ps; cells counted without the spares"
+027,slice,trial,86.3,0,10.3,,0,,24428,"metal-only trial on a scratch copy, not released: spare_c4 INV and NOR2 into net _23412_, 4 nets rerouted, frozen base_layers, equiv, routing and slack pass; computed 31.9 ps, cells 33.5 ps"
+027,top,trial,18.7,0,3.8,,0,,63089,"metal-only trial on a scratch copy, not released: spare_c31 INV and NOR2 into net _23215_ in the north band, 6 nets rerouted, frozen base_layers and V7 to M9, equiv, routing and slack pass; computed 40.0 ps, cells 44.5 ps"
