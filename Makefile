@@ -47,8 +47,8 @@ test-function:
 	for config in rtd_slice_spares rtd_top_spares rtd_slice_trial rtd_top_trial; do \
 	  signoff validate signoff/$$config.toml || exit 1; \
 	done
-	signoff run signoff/rtd_slice_spares.toml --only lock --out build/signoff/ci_slice_spares_lock
-	signoff run signoff/rtd_top_spares.toml --only lock --out build/signoff/ci_top_spares_lock
+	signoff run signoff/rtd_slice_spares.toml --only lock,design --out build/signoff/ci_slice_spares_lock
+	signoff run signoff/rtd_top_spares.toml --only lock,design --out build/signoff/ci_top_spares_lock
 	$(MAKE) bench-extra
 
 test-flow: slice-ci
