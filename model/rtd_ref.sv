@@ -7,6 +7,7 @@ package rtd_ref_pkg;
   localparam int NEVER = 32'h3fff_ffff;
 
   localparam logic [31:0] ID_VALUE = {16'h5254, 8'(SLICES), 8'(LINKS)};
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
   localparam logic [31:0] THRESHOLD_RESET = 32'd1;
 
   typedef logic [LANE_W-1:0] lane_t;
@@ -19,6 +20,7 @@ package rtd_ref_pkg;
     REG_UNMAPPED,
     REG_ID,
     REG_AGING,
+    REG_REVISION,
     REG_THRESHOLD,
     REG_ENABLE,
     REG_BEATS,
@@ -38,6 +40,9 @@ package rtd_ref_pkg;
     end
     if (word == 12'h004) begin
       return REG_AGING;
+    end
+    if (word == 12'h008) begin
+      return REG_REVISION;
     end
     if (word >= 12'h020 && word < 12'h020 + 4 * SLICES) begin
       return REG_THRESHOLD;
@@ -69,6 +74,7 @@ package rtd_ref_pkg;
     case (kind)
       REG_ID: return 12'h000;
       REG_AGING: return 12'h004;
+      REG_REVISION: return 12'h008;
       REG_THRESHOLD: return 12'(12'h020 + 4 * index);
       REG_ENABLE: return 12'(12'h040 + 4 * index);
       REG_BEATS: return 12'(12'h080 + 16 * index);
@@ -91,14 +97,19 @@ package rtd_ref_pkg;
     return kind == REG_AGING || kind == REG_THRESHOLD || kind == REG_ENABLE;
   endfunction
 
-  // Word accesses to mapped addresses only, and no writes to read-only registers
+  function automatic bit reg_counter(reg_kind_t kind);
+    return kind == REG_BEATS || kind == REG_RECORDS || kind == REG_CLEARS || kind == REG_DROPPED;
+  endfunction
+
+  // Word accesses to mapped addresses only, and no writes to read-only
+  // registers. A write to a counter clears it.
   function automatic bit access_allowed(bit write, logic [11:0] address, logic [2:0] size);
     reg_kind_t kind;
     kind = reg_kind(address);
     if (size != 3'd2 || kind == REG_UNMAPPED) begin
       return 1'b0;
     end
-    return !write || reg_writable(kind);
+    return !write || reg_writable(kind) || reg_counter(kind);
   endfunction
 
   // Value history of one setting. A change takes effect at some edge in
@@ -228,12 +239,22 @@ package rtd_ref_pkg;
     endfunction
   endclass
 
-  // One counter event: it is counted at some edge in [early, late]
+  // One counter event, by the edge at which the ports accepted its cause
   typedef struct {
     int epoch;
-    int early;
-    int late;
+    int accepted;
   } event_t;
+
+  // A counter clear over the edges [first, last] of its AHB transfer, or the
+  // wrap bench's preset, which starts the counter at value instead of 0. A
+  // clear that a reset cut short may or may not have been made.
+  typedef struct {
+    int epoch;
+    int first;
+    int last;
+    bit maybe;
+    logic [31:0] value;
+  } zeroing_t;
 
   class rtd_ref;
     lane_t lanes[SLICES][LINKS][GROUPS];
@@ -253,12 +274,13 @@ package rtd_ref_pkg;
     int last_beat[SLICES][LINKS][BLOCKS];
     bit cleared[SLICES][LINKS][BLOCKS];
 
-    // counter events by slice
-    event_t beats[SLICES][$];
-    event_t records[SLICES][$];
-    event_t clears[SLICES][$];
-    event_t dropped[SLICES][$];
+    // counter events and clears by kind and slice
+    event_t events[4][SLICES][$];
+    zeroing_t zeroings[4][SLICES][$];
     int epoch;
+
+    // the ranges that the last counter_fits() allowed
+    string allowed;
 
     function new();
       aging = new('0);
@@ -484,40 +506,94 @@ package rtd_ref_pkg;
     endfunction
 
     // counters
-    function void count(reg_kind_t kind, int slice, int early, int late);
-      event_t item;
-      item.epoch = epoch;
-      item.early = early;
-      item.late = late;
+    function int kind_slot(reg_kind_t kind);
       case (kind)
-        REG_BEATS: beats[slice].push_back(item);
-        REG_RECORDS: records[slice].push_back(item);
-        REG_CLEARS: clears[slice].push_back(item);
-        default: dropped[slice].push_back(item);
+        REG_BEATS: return 0;
+        REG_RECORDS: return 1;
+        REG_CLEARS: return 2;
+        default: return 3;
       endcase
     endfunction
 
-    function void counter_bounds(reg_kind_t kind, int slice, int read_epoch, int from, int to,
-                                 output longint low, output longint high);
-      event_t items[$];
-      case (kind)
-        REG_BEATS: items = beats[slice];
-        REG_RECORDS: items = records[slice];
-        REG_CLEARS: items = clears[slice];
-        default: items = dropped[slice];
-      endcase
+    function void count(reg_kind_t kind, int slice, int accepted);
+      event_t item;
+      item.epoch = epoch;
+      item.accepted = accepted;
+      events[kind_slot(kind)][slice].push_back(item);
+    endfunction
+
+    function void clear_counter(reg_kind_t kind, int slice, int first, int last, bit maybe,
+                                logic [31:0] value = '0);
+      zeroing_t item;
+      item.epoch = epoch;
+      item.first = first;
+      item.last = last;
+      item.maybe = maybe;
+      item.value = value;
+      zeroings[kind_slot(kind)][slice].push_back(item);
+    endfunction
+
+    // events of an epoch that surely (after last, up to from) or possibly
+    // (after first - 2, up to to) fall between a clear and a read
+    function void window_counts(int slot, int slice, int read_epoch, int first, int last, int from, int to,
+                                output longint low, output longint high);
       low = 0;
       high = 0;
-      foreach (items[i]) begin
-        if (items[i].epoch == read_epoch) begin
-          if (items[i].late <= from) begin
+      for (int i = 0; i < events[slot][slice].size(); i++) begin
+        if (events[slot][slice][i].epoch == read_epoch) begin
+          if (events[slot][slice][i].accepted > last && events[slot][slice][i].accepted <= from) begin
             low++;
           end
-          if (items[i].early <= to) begin
+          if (events[slot][slice][i].accepted > first - 2 && events[slot][slice][i].accepted <= to) begin
             high++;
           end
         end
       end
+    endfunction
+
+    // A read over the edges [first, last] of its transfer. Events accepted
+    // before its address phase are in the snapshot and those accepted after
+    // its last edge are not, and likewise for a clear. The read is checked
+    // against the last sure clear of the epoch, or the epoch's start, and
+    // against each clear after it that may have been made.
+    function bit counter_fits(reg_kind_t kind, int slice, int read_epoch, int first, int last,
+                              logic [31:0] observed);
+      int slot;
+      int sure;
+      bit fits;
+      slot = kind_slot(kind);
+      sure = -1;
+      for (int i = 0; i < zeroings[slot][slice].size(); i++) begin
+        if (zeroings[slot][slice][i].epoch == read_epoch && zeroings[slot][slice][i].first < first
+            && !zeroings[slot][slice][i].maybe) begin
+          sure = i;
+        end
+      end
+      fits = 1'b0;
+      allowed = "";
+      for (int i = sure; i < zeroings[slot][slice].size(); i++) begin
+        zeroing_t origin;
+        longint low;
+        longint high;
+        logic [31:0] delta;
+        if (i < 0) begin
+          origin.first = -1;
+          origin.last = -1;
+          origin.value = '0;
+        end else if (i == sure
+                     || zeroings[slot][slice][i].epoch == read_epoch && zeroings[slot][slice][i].first < first) begin
+          origin = zeroings[slot][slice][i];
+        end else begin
+          continue;
+        end
+        window_counts(slot, slice, read_epoch, origin.first, origin.last, first - 2, last, low, high);
+        delta = observed - origin.value;
+        if (longint'(delta) >= low && longint'(delta) <= high) begin
+          fits = 1'b1;
+        end
+        allowed = {allowed, $sformatf(" %h + %0d to %0d", origin.value, low, high)};
+      end
+      return fits;
     endfunction
   endclass
 

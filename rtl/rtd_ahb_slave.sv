@@ -67,8 +67,9 @@ module rtd_ahb_slave
   assign in_range = (haddr[11:INDEX_W+2] == '0) & (haddr[1:0] == 2'b00);
   assign writable = (index == AGING_INDEX)
                   | ((index >= THRESHOLD_INDEX) & (index < THRESHOLD_INDEX + INDEX_W'(SLICES)))
-                  | ((index >= ENABLE_INDEX) & (index < ENABLE_INDEX + INDEX_W'(ENABLE_WORDS)));
-  assign mapped = writable | (index == ID_INDEX) | (index >= COUNTER_INDEX);
+                  | ((index >= ENABLE_INDEX) & (index < ENABLE_INDEX + INDEX_W'(ENABLE_WORDS)))
+                  | (index >= COUNTER_INDEX);
+  assign mapped = writable | (index == ID_INDEX) | (index == REVISION_INDEX);
   assign refused = (hsize != WORD_SIZE) | ~in_range | ~mapped | (hwrite & ~writable);
 
   // address phase

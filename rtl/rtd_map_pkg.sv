@@ -7,6 +7,7 @@ package rtd_map_pkg;
 
   parameter logic [INDEX_W-1:0] ID_INDEX = 6'd0;
   parameter logic [INDEX_W-1:0] AGING_INDEX = 6'd1;
+  parameter logic [INDEX_W-1:0] REVISION_INDEX = 6'd2;
   parameter logic [INDEX_W-1:0] THRESHOLD_INDEX = 6'd8;
   parameter logic [INDEX_W-1:0] ENABLE_INDEX = 6'd16;
   parameter logic [INDEX_W-1:0] COUNTER_INDEX = 6'd32;
@@ -21,5 +22,8 @@ package rtd_map_pkg;
   parameter int PERIOD_W = 24;
 
   parameter logic [31:0] ID_VALUE = {16'h5254, 8'(SLICES), 8'(LINKS)};
+
+  // release 1.1
+  parameter logic [31:0] REVISION_VALUE = 32'h0000_0101;
 
 endpackage

@@ -189,6 +189,7 @@ module rtd_regs
       .rst_n    (rst_n),
       .scan_en  (scan_en),
       .event_in (counter_event[i]),
+      .clear    (write_strobe & (access_index == COUNTER_INDEX + INDEX_W'(i))),
       .count    (count[i])
     );
   end
@@ -204,6 +205,9 @@ module rtd_regs
     end
     if (access_index == AGING_INDEX) begin
       read_value = 32'(aging_period);
+    end
+    if (access_index == REVISION_INDEX) begin
+      read_value = REVISION_VALUE;
     end
     for (int k = 0; k < SLICES; k++) begin
       if (access_index == THRESHOLD_INDEX + INDEX_W'(k)) begin
