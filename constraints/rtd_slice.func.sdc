@@ -29,7 +29,7 @@ set slice_inputs [get_ports {core_rst_n in_valid in_data[*] out_credit link_usab
 set_input_delay {*}$outside -max 282 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 
-set slice_outputs [get_ports {in_credit in_pause out_valid out_data[*]}]
+set slice_outputs [get_ports {in_credit in_pause in_entry[*] out_valid out_data[*]}]
 set_output_delay {*}$outside -max 282 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
 

@@ -28,6 +28,6 @@ set slice_inputs [get_ports {core_rst_n in_valid in_data[*] out_credit link_usab
 set_input_delay {*}$outside -max 5000 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 
-set slice_outputs [get_ports {in_credit in_pause out_valid out_data[*] scan_out[*]}]
+set slice_outputs [get_ports {in_credit in_pause in_entry[*] out_valid out_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 5000 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs

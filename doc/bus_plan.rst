@@ -33,7 +33,7 @@ the bus and, for the records, on the slice's row r, counted from the north
      - 100 um
    * - control
      - ``link_usable``, ``threshold``, ``aging_tick``, ``core_rst_n`` (31 bits,
-       down), ``in_credit``, ``in_pause`` (2 bits, up)
+       down), ``in_credit``, ``in_pause``, ``in_entry`` (11 bits, up)
      - north band register, input station
      - M6-M7
      - 150 um

@@ -1,9 +1,10 @@
 // Refresh-miss counters, pending entries and the aging clear sequence
 // Every link and 256-destination block has a two-bit counter. A tick advances each
 // counter below expired, an accepted beat restarts its own counter, and a counter
-// that reaches expired makes its entry pending. At the hole's marker we commit the
-// lowest pending entry, if there is one, and send four clear beats for its block's
-// groups at the marker's slot and two, four and six edges later.
+// that reaches expired makes its entry pending. A hole is asked for the lowest pending
+// entry, which we hold as the candidate and show to the north band. At the hole's
+// marker we commit the candidate and send four clear beats for its block's groups at
+// the marker's slot and two, four and six edges later.
 module rtd_aging
   import rtd_pkg::*;
 #(
@@ -16,9 +17,12 @@ module rtd_aging
   input  logic               beat_valid,
   input  logic [LINK_W-1:0]  beat_link,
   input  logic [BLOCK_W-1:0] beat_block,
+  input  logic               request,
   input  logic               marker,
   input  logic               hole_open,
   output logic               any_pending,
+  output logic [ENTRY_W-1:0] candidate,
+  output logic               candidate_pending,
   output logic               commit,
   output logic               sequence_active,
   output logic               clear_valid,
@@ -31,10 +35,7 @@ module rtd_aging
   localparam int BEAT_SELECT_W = GROUP_W - BLOCK_W;
   localparam logic [1:0] EXPIRED = 2'd3;
 
-  // candidate entry
-  // The encoder's result at the marker comes from the pending bits after every beat
-  // accepted before the hole has acted, and no beat acts at the marker's own edge, so
-  // a found entry is still pending there and we can commit it without a second look.
+  // lowest pending entry
   logic [LINKS-1:0][BLOCKS-1:0] pending;
   logic found;
   logic [INDEX_W-1:0] found_index;
@@ -51,13 +52,23 @@ module rtd_aging
 
   assign any_pending = found;
 
-  // commit at the marker
+  // candidate of the hole
+  // The north band withdraws the hole when it takes a beat of the candidate before the
+  // marker, and that beat clears the pending bit here, so a marker always finds the
+  // candidate pending. The pending bit still gates the commit.
   logic [LINK_W-1:0] commit_link;
   logic [BLOCK_W-1:0] commit_block;
 
-  assign commit = marker & hole_open & found;
-  assign commit_link = LINK_W'(found_index[INDEX_W-1:BLOCK_W]);
-  assign commit_block = found_index[BLOCK_W-1:0];
+  always_ff @(posedge clk) begin
+    if (request) begin
+      commit_link <= LINK_W'(found_index[INDEX_W-1:BLOCK_W]);
+      commit_block <= found_index[BLOCK_W-1:0];
+    end
+  end
+
+  assign candidate = {commit_link, commit_block};
+  assign candidate_pending = pending[commit_link][commit_block];
+  assign commit = marker & hole_open & candidate_pending;
 
   // counters, one clock gate a link
   for (genvar link = 0; link < LINKS; link++) begin : g_link
@@ -144,6 +155,8 @@ module rtd_aging
   // aging checks
   marker_only_in_hole: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                         marker |-> hole_open);
+  marker_finds_candidate: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
+                                           marker |-> candidate_pending);
   commit_still_pending: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
                                          commit |-> pending[commit_link][commit_block]);
 

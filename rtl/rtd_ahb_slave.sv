@@ -10,6 +10,7 @@ module rtd_ahb_slave
 (
   input  logic                hclk,
   input  logic                rst_n,
+  input  logic                clear_n,
   input  logic                scan_en,
 
   // AHB-Lite
@@ -40,9 +41,9 @@ module rtd_ahb_slave
 
   // The core side may acknowledge a request cut short by our reset until about
   // five core cycles after it fell, and that acknowledge needs up to three more
-  // hclk edges to pass our synchronizer. Three reset edges and four settle
+  // hclk edges to pass our synchronizer. Two reset edges and five settle
   // cycles (14 ns) cover this at the functional clock periods.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -190,6 +191,12 @@ module rtd_ahb_slave
           hresp <= 1'b0;
         end
       endcase
+    end
+    // A clock that starts during a reset gives one edge from the power-up state
+    // before the reset register is cleared, so the request also drops with the
+    // synchronizer's cleared stage.
+    if (!clear_n) begin
+      request <= 1'b0;
     end
   end
 

@@ -23,8 +23,10 @@ module rtd_in_station
   // from the slice, back to the north band
   input  logic                slice_credit,
   input  logic                slice_pause,
+  input  logic [ENTRY_W-1:0]  slice_entry,
   output logic                credit_out,
-  output logic                pause_out
+  output logic                pause_out,
+  output logic [ENTRY_W-1:0]  entry_out
 );
 
   // No reset here: every core reset lasts at least three edges, which flushes
@@ -38,6 +40,7 @@ module rtd_in_station
     slice_rst_n <= reset_in_n;
     credit_out <= slice_credit;
     pause_out <= slice_pause;
+    entry_out <= slice_entry;
   end
 
 endmodule

@@ -3,7 +3,9 @@
 // two edges in a row, which is the slice's own rate. A hole request from the
 // slice becomes a marker in the port register at least two edges after the last
 // accepted beat, and no beat is accepted at the eight edges from the marker's,
-// so the slice's four clear beats find their slots free.
+// so the slice's four clear beats find their slots free. A request names the
+// pending entry to clear, and a beat of that entry taken before the marker
+// withdraws it, because the slice would then find nothing to clear.
 module rtd_north_port
   import rtd_pkg::*;
   import rtd_map_pkg::PERIOD_W;
@@ -22,15 +24,14 @@ module rtd_north_port
   output logic [BEAT_W-1:0]   port_data,
   output logic                tick,
 
-  // slice reset and threshold, north band stage
-  input  logic                reset_in_n,
-  output logic                slice_reset_n,
+  // threshold, north band stage
   input  logic [THRESH_W-1:0] threshold_in,
   output logic [THRESH_W-1:0] threshold_out,
 
   // returns from the input station
   input  logic                credit_in,
   input  logic                pause_in,
+  input  logic [ENTRY_W-1:0]  entry_in,
 
   input  logic                aging_off,
   input  logic [PERIOD_W-1:0] aging_last,
@@ -38,6 +39,12 @@ module rtd_north_port
 );
 
   localparam logic [2:0] HOLE_EDGES = 3'd7;
+  localparam int BLOCK_LSB = GROUP_LSB + GROUP_W - (ENTRY_W - LINK_W);
+
+  // A request leaves the slice with the pending bits after the beats taken up to
+  // six edges before it reaches us, so the five port registers before the current
+  // one are kept for the compare.
+  localparam int RECENT = 5;
 
   logic              accept;
   logic              link_ok;
@@ -45,6 +52,13 @@ module rtd_north_port
   logic              has_credit;
   logic              hole_wanted;
   logic              wanted;
+  logic              withdrawn;
+  logic              hole_due;
+  logic [ENTRY_W-1:0] port_entry;
+  logic              port_refresh;
+  logic [RECENT-1:0] recent_valid;
+  logic [RECENT-1:0][ENTRY_W-1:0] recent_entry;
+  logic              recent_refresh;
   logic              marker_due;
   logic              marker_next;
   logic [2:0]        hole_left;
@@ -56,12 +70,34 @@ module rtd_north_port
   assign accept = cell_valid & cell_ready;
   assign link_ok = {1'b0, cell_data[LINK_LSB +: LINK_W]} < (LINK_W + 1)'(LINKS);
 
+  // withdrawal
+  assign port_entry = {port_beat[LINK_LSB +: LINK_W], port_beat[BLOCK_LSB +: ENTRY_W - LINK_W]};
+  assign port_refresh = port_valid & (port_entry == entry_in);
+
+  always_comb begin
+    recent_refresh = 1'b0;
+    for (int i = 0; i < RECENT; i++) begin
+      recent_refresh |= recent_valid[i] & (recent_entry[i] == entry_in);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[RECENT-2:0], port_valid};
+    end
+    recent_entry <= {recent_entry[RECENT-2:0], port_entry};
+  end
+
   // hole scheduling
   // marker_due is high in the cycle that ends with the marker in the port
   // register. The hole stays busy from that edge through the sixth edge after it.
   assign wanted = hole_wanted | pause_in;
+  assign withdrawn = wanted & (port_refresh | (pause_in & recent_refresh));
+  assign hole_due = wanted & ~withdrawn;
   assign hole_busy = marker_due | (hole_left > 3'd1);
-  assign marker_next = wanted & ~accept & ~hole_busy;
+  assign marker_next = hole_due & ~accept & ~hole_busy;
 
   // Only a cycle without an accept can open the next one, so the credit test
   // needs no term for the beat just taken.
@@ -76,8 +112,8 @@ module rtd_north_port
       hole_left <= 3'd0;
     end else begin
       credits <= credits + 4'(credit_in) - 4'(accept & link_ok);
-      cell_ready <= has_credit & ~accept & ~hole_busy & ~wanted;
-      hole_wanted <= wanted & ~marker_next;
+      cell_ready <= has_credit & ~accept & ~hole_busy & ~hole_due;
+      hole_wanted <= hole_due & ~marker_next;
       marker_due <= marker_next;
       if (marker_due) begin
         hole_left <= HOLE_EDGES;
@@ -150,9 +186,8 @@ module rtd_north_port
     end
   end
 
-  // slice reset and threshold
+  // threshold
   always_ff @(posedge clk) begin
-    slice_reset_n <= reset_in_n;
     threshold_out <= threshold_in;
   end
 

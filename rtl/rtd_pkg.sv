@@ -11,6 +11,7 @@ package rtd_pkg;
   parameter int GROUP_W = 6;
   parameter int LINK_W = 5;
   parameter int BLOCKS = 16;
+  parameter int ENTRY_W = LINK_W + $clog2(BLOCKS);
   parameter int LINKS_PER_MACRO = 4;
   parameter int MACROS = LINKS / LINKS_PER_MACRO;
   parameter int PAIRS = (MACROS + 1) / 2;

@@ -13,6 +13,7 @@ module rtd_slice
   input  logic [BEAT_W-1:0]       in_data,
   output logic                    in_credit,
   output logic                    in_pause,
+  output logic [ENTRY_W-1:0]      in_entry,
 
   output logic                    out_valid,
   output logic [BEAT_W-1:0]       out_data,
@@ -83,8 +84,10 @@ module rtd_slice
   );
 
   // aging
+  logic request;
   logic hole_open;
   logic any_pending;
+  logic candidate_pending;
   logic commit;
   logic sequence_active;
   logic clear_valid;
@@ -99,9 +102,12 @@ module rtd_slice
     .beat_valid      (port_valid),
     .beat_link       (beat_link),
     .beat_block      (beat_block),
+    .request         (request),
     .marker          (marker),
     .hole_open       (hole_open),
     .any_pending     (any_pending),
+    .candidate       (in_entry),
+    .candidate_pending (candidate_pending),
     .commit          (commit),
     .sequence_active (sequence_active),
     .clear_valid     (clear_valid),
@@ -117,8 +123,10 @@ module rtd_slice
     .out_credit      (out_credit),
     .commit          (commit),
     .any_pending     (any_pending),
+    .candidate_pending (candidate_pending),
     .sequence_active (sequence_active),
     .marker          (marker),
+    .request         (request),
     .in_credit       (in_credit),
     .in_pause        (in_pause),
     .hole_open       (hole_open)

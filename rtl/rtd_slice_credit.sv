@@ -8,8 +8,10 @@ module rtd_slice_credit
   input  logic out_credit,
   input  logic commit,
   input  logic any_pending,
+  input  logic candidate_pending,
   input  logic sequence_active,
   input  logic marker,
+  output logic request,
   output logic in_credit,
   output logic in_pause,
   output logic hole_open
@@ -40,21 +42,24 @@ module rtd_slice_credit
   end
 
   // hole request
-  logic pause;
+  // A beat of the candidate taken before the marker clears its pending bit, and the
+  // north band withdraws the hole for that same beat, so we close it here too.
+  logic withdrawn;
 
-  assign pause = running
-                 & any_pending
-                 & (free_records >= FREE_W'(CLEAR_RECORDS))
-                 & ~hole_open
-                 & ~sequence_active;
+  assign request = running
+                   & any_pending
+                   & (free_records >= FREE_W'(CLEAR_RECORDS))
+                   & ~hole_open
+                   & ~sequence_active;
+  assign withdrawn = hole_open & ~marker & ~candidate_pending;
 
   always_ff @(posedge clk) begin
     if (in_reset) begin
       in_pause <= 1'b0;
       hole_open <= 1'b0;
     end else begin
-      in_pause <= pause;
-      hole_open <= pause | (hole_open & ~marker);
+      in_pause <= request;
+      hole_open <= request | (hole_open & ~marker & ~withdrawn);
     end
   end
 

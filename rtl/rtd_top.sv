@@ -46,26 +46,33 @@ module rtd_top
 
   // resets
   // Every core register, in the spine and in the slices, takes its reset from
-  // the third register after the synchronizer, so all enter and leave reset on
-  // the same edge.
+  // the second register after the synchronizer's output register, so all enter
+  // and leave reset on the same edge.
   logic core_reset_synced_n;
+  logic ahb_clear_n;
   logic ahb_rst_n;
   logic regs_rst_n;
 
   rtd_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .pin_rst_n (core_rst_n),
+    .clear_n   (),
     .rst_n     (core_reset_synced_n)
   );
 
-  rtd_reset_sync u_ahb_reset_sync (
+  // The slave's registers are the first stage after this synchronizer, so it has one
+  // clearing stage fewer and releases on the same edge as the core side's pipelines.
+  rtd_reset_sync #(
+    .STAGES (2)
+  ) u_ahb_reset_sync (
     .clk       (hclk),
     .pin_rst_n (hresetn),
+    .clear_n   (ahb_clear_n),
     .rst_n     (ahb_rst_n)
   );
 
   rtd_pipe #(
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_regs_reset (
     .clk      (core_clk),
     .data_in  (core_reset_synced_n),
@@ -92,6 +99,7 @@ module rtd_top
   rtd_ahb_slave u_ahb (
     .hclk        (hclk),
     .rst_n       (ahb_rst_n),
+    .clear_n     (ahb_clear_n),
     .scan_en     (scan_en),
     .hsel        (hsel),
     .haddr       (haddr),
@@ -139,6 +147,7 @@ module rtd_top
   logic [BEAT_W-1:0]   in_data [SLICES];
   logic                in_credit [SLICES];
   logic                in_pause [SLICES];
+  logic [ENTRY_W-1:0]  in_entry [SLICES];
   logic                out_valid [SLICES];
   logic [BEAT_W-1:0]   out_data [SLICES];
   logic                out_credit [SLICES];
@@ -150,7 +159,6 @@ module rtd_top
   for (genvar k = 0; k < SLICES; k++) begin : g_spine
     logic                north_rst_n;
     logic                south_rst_n;
-    logic                north_slice_rst_n;
     logic                port_valid;
     logic [BEAT_W-1:0]   port_data;
     logic                tick;
@@ -158,6 +166,7 @@ module rtd_top
     logic [LINKS-1:0]    north_usable;
     logic                north_credit;
     logic                north_pause;
+    logic [ENTRY_W-1:0]  north_entry;
     logic                south_valid;
     logic [BEAT_W-1:0]   south_data;
     logic                south_credit;
@@ -165,7 +174,7 @@ module rtd_top
     logic                south_clear;
 
     rtd_pipe #(
-      .DEPTH (3)
+      .DEPTH (2)
     ) u_north_reset (
       .clk      (core_clk),
       .data_in  (core_reset_synced_n),
@@ -173,7 +182,7 @@ module rtd_top
     );
 
     rtd_pipe #(
-      .DEPTH (3)
+      .DEPTH (2)
     ) u_south_reset (
       .clk      (core_clk),
       .data_in  (core_reset_synced_n),
@@ -190,12 +199,11 @@ module rtd_top
       .port_valid    (port_valid),
       .port_data     (port_data),
       .tick          (tick),
-      .reset_in_n    (core_reset_synced_n),
-      .slice_reset_n (north_slice_rst_n),
       .threshold_in  (threshold_config[k]),
       .threshold_out (north_threshold),
       .credit_in     (north_credit),
       .pause_in      (north_pause),
+      .entry_in      (north_entry),
       .aging_off     (aging_off),
       .aging_last    (aging_last),
       .drop_event    (drop_event[k])
@@ -217,7 +225,7 @@ module rtd_top
       .usable_in    (north_usable),
       .threshold_in (north_threshold),
       .tick_in      (tick),
-      .reset_in_n   (north_slice_rst_n),
+      .reset_in_n   (core_reset_synced_n),
       .in_valid     (in_valid[k]),
       .in_data      (in_data[k]),
       .link_usable  (link_usable[k]),
@@ -226,8 +234,10 @@ module rtd_top
       .slice_rst_n  (slice_rst_n[k]),
       .slice_credit (in_credit[k]),
       .slice_pause  (in_pause[k]),
+      .slice_entry  (in_entry[k]),
       .credit_out   (north_credit),
-      .pause_out    (north_pause)
+      .pause_out    (north_pause),
+      .entry_out    (north_entry)
     );
 
     rtd_out_station u_out_station (
@@ -274,6 +284,7 @@ module rtd_top
     .in_data     (in_data[0]),
     .in_credit   (in_credit[0]),
     .in_pause    (in_pause[0]),
+    .in_entry    (in_entry[0]),
     .out_valid   (out_valid[0]),
     .out_data    (out_data[0]),
     .out_credit  (out_credit[0]),
@@ -292,6 +303,7 @@ module rtd_top
     .in_data     (in_data[1]),
     .in_credit   (in_credit[1]),
     .in_pause    (in_pause[1]),
+    .in_entry    (in_entry[1]),
     .out_valid   (out_valid[1]),
     .out_data    (out_data[1]),
     .out_credit  (out_credit[1]),
@@ -310,6 +322,7 @@ module rtd_top
     .in_data     (in_data[2]),
     .in_credit   (in_credit[2]),
     .in_pause    (in_pause[2]),
+    .in_entry    (in_entry[2]),
     .out_valid   (out_valid[2]),
     .out_data    (out_data[2]),
     .out_credit  (out_credit[2]),
@@ -328,6 +341,7 @@ module rtd_top
     .in_data     (in_data[3]),
     .in_credit   (in_credit[3]),
     .in_pause    (in_pause[3]),
+    .in_entry    (in_entry[3]),
     .out_valid   (out_valid[3]),
     .out_data    (out_data[3]),
     .out_credit  (out_credit[3]),
@@ -346,6 +360,7 @@ module rtd_top
     .in_data     (in_data[4]),
     .in_credit   (in_credit[4]),
     .in_pause    (in_pause[4]),
+    .in_entry    (in_entry[4]),
     .out_valid   (out_valid[4]),
     .out_data    (out_data[4]),
     .out_credit  (out_credit[4]),
@@ -364,6 +379,7 @@ module rtd_top
     .in_data     (in_data[5]),
     .in_credit   (in_credit[5]),
     .in_pause    (in_pause[5]),
+    .in_entry    (in_entry[5]),
     .out_valid   (out_valid[5]),
     .out_data    (out_data[5]),
     .out_credit  (out_credit[5]),
@@ -382,6 +398,7 @@ module rtd_top
     .in_data     (in_data[6]),
     .in_credit   (in_credit[6]),
     .in_pause    (in_pause[6]),
+    .in_entry    (in_entry[6]),
     .out_valid   (out_valid[6]),
     .out_data    (out_data[6]),
     .out_credit  (out_credit[6]),
@@ -400,6 +417,7 @@ module rtd_top
     .in_data     (in_data[7]),
     .in_credit   (in_credit[7]),
     .in_pause    (in_pause[7]),
+    .in_entry    (in_entry[7]),
     .out_valid   (out_valid[7]),
     .out_data    (out_data[7]),
     .out_credit  (out_credit[7]),

@@ -53,7 +53,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 
 # Pins on the spine-facing (west) edge on M4. Cells and link state come in north of the
 # clock, which sits at mid-height, and records, credits back and scan leave south of it.
-set north_pins {in_valid in_data* in_credit in_pause link_usable* threshold* aging_tick core_rst_n}
+set north_pins {in_valid in_data* in_credit in_pause in_entry* link_usable* threshold* aging_tick core_rst_n}
 set south_pins {scan_en scan_in* scan_out* out_credit out_valid out_data*}
 set track_pitch 0.048
 set track_offset 0.012

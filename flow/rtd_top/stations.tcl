@@ -28,7 +28,7 @@ proc create_fence {name box cells} {
 }
 
 set output_station_pins {out_valid out_data out_credit}
-set input_station_pins {in_valid in_data link_usable threshold aging_tick core_rst_n in_credit in_pause}
+set input_station_pins {in_valid in_data link_usable threshold aging_tick core_rst_n in_credit in_pause in_entry}
 set dbu [[ord::get_db_block] getDefUnits]
 
 foreach slice [slice_instances] index {0 1 2 3 4 5 6 7} {
