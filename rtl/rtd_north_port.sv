@@ -71,7 +71,14 @@ module rtd_north_port
   assign link_ok = {1'b0, cell_data[LINK_LSB +: LINK_W]} < (LINK_W + 1)'(LINKS);
 
   // withdrawal
-  assign port_entry = {port_beat[LINK_LSB +: LINK_W], port_beat[BLOCK_LSB +: ENTRY_W - LINK_W]};
+  // The port register's link and block bits drive the long cell bus to the
+  // station, so the compare takes its own copy of them.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_entry <= {cell_data[LINK_LSB +: LINK_W], cell_data[BLOCK_LSB +: ENTRY_W - LINK_W]};
+    end
+  end
+
   assign port_refresh = port_valid & (port_entry == entry_in);
 
   always_comb begin
