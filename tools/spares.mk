@@ -1,6 +1,5 @@
-# Release 1.2: spare cells added to the released slice and to release 1.1's top (laypnr), each
-# edited database extracted by sign-off before its hold repair. The released databases are
-# read, never written.
+# Spare cells added to each level's final database (laypnr), each edited database extracted by
+# sign-off before its hold repair. The final databases are read, never written.
 SPARE_SLICE := $(ROOT)/build/rtd_slice_spares
 SPARE_TOP := $(ROOT)/build/rtd_top_spares
 SPARE_SLICE_SIGNOFF_EDIT := $(ROOT)/build/signoff/rtd_slice_spares_edit
@@ -69,16 +68,16 @@ spares-slice-views: $(foreach corner,$(VIEW_CORNERS),$(SPARE_SLICE)/views/rtd_sl
 
 spares-slice: spares-slice-gds spares-slice-views
 
-# top: the clusters in the bands and the spine, timed with the slice's views of release 1.2
+# top: the clusters in the bands and the spine, timed with the views of the slice with spares
 SPARE_SLICE_VIEWS := SLICE_LEF=$(SPARE_SLICE)/views/rtd_slice.lef SLICE_LIB=$(SPARE_SLICE)/views/rtd_slice_SS.lib \
 	SLICE_LIB_FAST=$(SPARE_SLICE)/views/rtd_slice_FF.lib
-SPARE_TOP_ENV = THREADS=$(TOP_THREADS) BLOCK_BUILD=$(SPARE_TOP) SDC_FUNC=$(TOP_SDC) NETLIST=$(ECO)/synth/rtd_top.v \
-	$(SPARE_SLICE_VIEWS) SPARES_START=$(ECO)/final/rtd_top.odb SPARES_SPEF_SLOW=$(SPARE_TOP_SIGNOFF_EDIT)/parasitics/SS.spef \
+SPARE_TOP_ENV = THREADS=$(TOP_THREADS) BLOCK_BUILD=$(SPARE_TOP) SDC_FUNC=$(TOP_SDC) NETLIST=$(TOP)/synth/rtd_top.v \
+	$(SPARE_SLICE_VIEWS) SPARES_START=$(TOP)/final/rtd_top.odb SPARES_SPEF_SLOW=$(SPARE_TOP_SIGNOFF_EDIT)/parasitics/SS.spef \
 	SPARES_SPEF_FAST=$(SPARE_TOP_SIGNOFF_EDIT)/parasitics/FF.spef
 run_spare_top = cd $(ROOT) && $(SPARE_TOP_ENV) laypnr -exit $(1) > $(2) 2>&1 || { grep -h 'ERROR\|^Error\|^check:\|^spares:' $(2) | tail -20; exit 1; }
 SPARE_SLICE_TIMING := $(SPARE_SLICE)/views/rtd_slice.lef $(SPARE_SLICE)/views/rtd_slice_SS.lib $(SPARE_SLICE)/views/rtd_slice_FF.lib
 
-$(SPARE_TOP)/edit.key: $(ECO)/final/rtd_top.def $(SPARE_SLICE_TIMING) FORCE
+$(SPARE_TOP)/edit.key: $(TOP)/final/rtd_top.def $(SPARE_SLICE_TIMING) FORCE
 	$(call top_key,$< $(SPARE_SLICE_TIMING) $(TOP_COMMON) $(SPARE_COMMON) $(TOP_FLOW)/spares.tcl $(TOP_SDC),threads $(TOP_THREADS))
 
 $(SPARE_TOP)/edit/rtd_top.def: $(SPARE_TOP)/edit.key
@@ -89,7 +88,7 @@ $(SPARE_TOP)/edit/rtd_top.def: $(SPARE_TOP)/edit.key
 spares-top-edit: $(SPARE_TOP)/edit/rtd_top.def
 
 $(SPARE_TOP)/parasitics.key: $(SPARE_TOP)/edit/rtd_top.def FORCE
-	$(call top_key,$(SPARE_TOP)/edit/rtd_top.def $(ECO)/synth/rtd_top.v $(SPARE_SLICE_TIMING),)
+	$(call top_key,$(SPARE_TOP)/edit/rtd_top.def $(TOP)/synth/rtd_top.v $(SPARE_SLICE_TIMING),)
 
 $(SPARE_TOP_SIGNOFF_EDIT)/parasitics/FF.spef: $(SPARE_TOP)/parasitics.key
 	signoff run signoff/rtd_top_spares.toml -j $(SIGNOFF_JOBS) -D stage=edit --only frozen,parasitics --out $(SPARE_TOP_SIGNOFF_EDIT) \
@@ -122,7 +121,7 @@ spares-top-gds: $(SPARE_TOP)/final/rtd_top.gds
 
 spares-top: spares-top-gds
 
-# Own checks on release 1.2's databases: flat timing from both levels' sign-off runs, the bus
+# Own checks on the databases with spares: flat timing from both levels' sign-off runs, the bus
 # plan, scan shift, reset from an unknown start, the targets and the spare reach.
 SPARE_SIGNOFF := $(ROOT)/build/signoff/rtd_top_spares
 SPARE_SLICE_SIGNOFF := $(ROOT)/build/signoff/rtd_slice_spares
@@ -146,14 +145,13 @@ SPARE_CHECK_FILES = SPARES=1 CHECKS=$(SPARE_CHECKS) \
 	SLICE_SPEF=$(SPARE_SLICE)/final/rtd_slice.spef SLICE_ABSTRACT=$(SPARE_SLICE)/views/rtd_slice.lef \
 	TOP_NETLIST=$(SPARE_TOP)/final/rtd_top.v TOP_DEF=$(SPARE_TOP)/final/rtd_top.def TOP_SPEF=$(SPARE_SIGNOFF)/parasitics/SS.spef
 
-spares-checks: $(ECO_SRC)/design.json
+spares-checks:
 	status=0; \
-	$(MAKE) -f $(ROOT)/mk/checks.mk checks $(SPARE_CHECK_FILES) \
-	  XCHECK_RTL="$(addprefix $(ROOT)/,$(ECO_DESIGN_FILES)) $(ECO_SRC)/model/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/model/fakeram7_64x256.sv" || status=1; \
+	$(MAKE) -f $(ROOT)/mk/checks.mk checks $(SPARE_CHECK_FILES) || status=1; \
 	$(MAKE) -f $(ROOT)/mk/checks.mk check-spares-bad check-scan-spares-bad $(SPARE_CHECK_FILES) || status=1; \
 	exit $$status
 
-# The top's abstract and timing views of release 1.2, one corner a session with the slice's
+# The top's abstract and timing views with spares, one corner a session with the slice's
 # model of that corner
 $(SPARE_TOP)/views/rtd_top_%.lib: $(SPARE_TOP)/final/rtd_top.def $(TOP)/views/rtd_top.views.sdc $(TOP_FLOW)/views.tcl
 	mkdir -p $(@D)
@@ -173,5 +171,5 @@ spares-picture: $(SPARE_SLICE)/final/rtd_slice.def $(SPARE_TOP)/final/rtd_top.de
 	  > $(SPARE_SLICE)/final/picture.log 2>&1 || { tail -5 $(SPARE_SLICE)/final/picture.log; exit 1; }
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(SPARE_TOP) SLICE_LEF=$(SPARE_SLICE)/views/rtd_slice.lef \
 	  openroad -exit -no_init $(TOP_FLOW)/spares_picture.tcl > $(SPARE_TOP)/final/picture.log 2>&1 || { tail -5 $(SPARE_TOP)/final/picture.log; exit 1; }
-	convert $(SPARE_SLICE)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/027-slice-spares.png
-	convert $(SPARE_TOP)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/027-top-spares.png
+	convert $(SPARE_SLICE)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/028-slice-spares.png
+	convert $(SPARE_TOP)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/028-top-spares.png
