@@ -10,12 +10,12 @@ SLICE_NETLIST ?= $(CHECKS_ROOT)/build/rtd_slice/final/rtd_slice.v
 TOP_NETLIST ?= $(CHECKS_ROOT)/build/rtd_top/final/rtd_top.v
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl check-reset-x-gates check-targets \
-	check-spares check-spares-bad check-scan-spares-bad spare-inventory
+	check-spares check-spares-bad check-scan-spares-bad spare-inventory check-reset-loads check-reset-loads-bad
 
-# Releases 1.0 and 1.1 hold no spare cells, so the spare reach runs only with SPARES=1, which
-# release 1.2 sets together with its own databases (SLICE_DEF, TOP_DEF, netlists, parasitics).
+# The spare reach runs only with SPARES=1, which the checks of the databases with spares set
+# together with those databases (SLICE_DEF, TOP_DEF, netlists, parasitics).
 SPARES ?= 0
-CHECK_LIST := check-scan check-reset-x check-targets $(if $(filter 1,$(SPARES)),check-spares)
+CHECK_LIST := check-scan check-reset-x check-reset-loads check-targets $(if $(filter 1,$(SPARES)),check-spares)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -96,6 +96,26 @@ check-reset-x:
 	$(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk check-reset-x-rtl || status=1; \
 	$(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk check-reset-x-gates || status=1; \
 	exit $$status
+
+# Reset loads
+# The cleared stage of each reset synchronizer reaches its own output register only. The AHB
+# slave's request also drops with it, because an hclk that starts during a reset gives one edge
+# from the power-up state before the output register is cleared, and a request dropped an edge
+# early is a request cut short by the reset.
+RESET_LOADS_NETLIST ?= $(TOP_NETLIST)
+RESET_LOADS_ALLOW := u_ahb_reset_sync:u_ahb.request
+loads_tool = python3 $(CHECKS_ROOT)/scripts/reset_loads.py
+
+check-reset-loads:
+	test -s $(RESET_LOADS_NETLIST) || { echo "reset_loads: FAIL missing $(RESET_LOADS_NETLIST)"; exit 1; }
+	$(loads_tool) $(RESET_LOADS_NETLIST) $(addprefix --allow ,$(RESET_LOADS_ALLOW))
+
+check-reset-loads-bad:
+	mkdir -p $(CHECKS)
+	! $(loads_tool) $(CHECKS_ROOT)/tests/cases/reset_spread.v > $(CHECKS)/reset_loads_bad.log 2>&1 \
+	  || { cat $(CHECKS)/reset_loads_bad.log; echo "reset_loads: FAIL a chain with two loads passed"; exit 1; }
+	grep -q 'FAIL u_reset_sync: its cleared stage must reach exactly one register' $(CHECKS)/reset_loads_bad.log
+	@echo "reset_loads: the chain with two loads fails as it must"
 
 # Targets
 # Utilization, channels and SLVT come from the final layouts and netlists. The hop's clock
@@ -199,7 +219,7 @@ check-scan-spares-bad: $(CHECKS)/cells/models.stamp
 	  echo "scan: FAIL the check did not fail on the spoiled spare flop (status $$status)"; exit 1; \
 	fi
 
-# Inventory for the hand-off, one CSV a level, from release 1.2's final databases
+# Inventory for the hand-off, one CSV a level, from the final databases with spares
 SPARE_INVENTORY ?= $(CHECKS_ROOT)/build/handoff_spares
 INVENTORY_SLICE_DEF ?= $(CHECKS_ROOT)/build/rtd_slice_spares/final/rtd_slice.def
 INVENTORY_TOP_DEF ?= $(CHECKS_ROOT)/build/rtd_top_spares/final/rtd_top.def

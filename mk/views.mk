@@ -4,45 +4,20 @@ HANDOFF_LEVELS := rtd_slice rtd_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# Release 1.2 hands off both levels with their spare cells, and both levels' constraints stand
-# alone, one file a mode and corner. The views of releases 1.1 and 1.0 can still be gathered
-# (HANDOFF_RELEASE=1.1 or 1.0), each into a folder of its own.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF := $(VIEWS_ROOT)/build/handoff_1_0
-build_rtd_top := $(VIEWS_ROOT)/build/rtd_top
-signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top
-build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice
-signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice
-sdc_rtd_top = $(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/rtd_top.$(mode).sdc:rtd_top.$(mode).sdc)
-sdc_rtd_slice = $(foreach mode,$(HANDOFF_MODES),$(VIEWS_ROOT)/constraints/rtd_slice.$(mode).sdc:rtd_slice.$(mode).sdc)
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF := $(VIEWS_ROOT)/build/handoff_1_1
-HANDOFF_SDC_FROM := $(VIEWS_ROOT)/build/handoff_sdc_1_1
-build_rtd_top := $(VIEWS_ROOT)/build/rtd_top_eco
-signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top_eco
-build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice
-signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice
-else
+# Both levels are handed off with their spare cells and spare inventories, and both levels'
+# constraints stand alone, one file a mode and corner.
 HANDOFF := $(VIEWS_ROOT)/build/handoff
 HANDOFF_SDC_FROM := $(VIEWS_ROOT)/build/handoff_sdc
 build_rtd_top := $(VIEWS_ROOT)/build/rtd_top_spares
 signoff_rtd_top := $(VIEWS_ROOT)/build/signoff/rtd_top_spares
 build_rtd_slice := $(VIEWS_ROOT)/build/rtd_slice_spares
 signoff_rtd_slice := $(VIEWS_ROOT)/build/signoff/rtd_slice_spares
-endif
-ifneq ($(HANDOFF_RELEASE),1.0)
 sdc_level = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_SDC_FROM)/$(1).$(mode).$(corner).sdc:$(1).$(mode).$(corner).sdc))
 sdc_rtd_top = $(call sdc_level,rtd_top)
 sdc_rtd_slice = $(call sdc_level,rtd_slice)
-endif
-
-# Release 1.2's spare inventory of each level, from scripts/spare_inventory.py
-ifeq ($(HANDOFF_RELEASE),1.2)
 spares_rtd_top = $(VIEWS_ROOT)/build/handoff_spares/rtd_top_spares.csv:rtd_top_spares.csv
 spares_rtd_slice = $(VIEWS_ROOT)/build/handoff_spares/rtd_slice_spares.csv:rtd_slice_spares.csv
-endif
 
 # The views of one level, each as SOURCE:NAME in the hand-off folder
 level_views = \
@@ -86,4 +61,4 @@ views:
 	  mkdir -p $(HANDOFF)/$$level && cp $$source $(HANDOFF)/$$level/$$name || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* > manifest.sha256
-	@echo "views: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_LEVELS), release $(HANDOFF_RELEASE), in $(HANDOFF)"
+	@echo "views: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_LEVELS) in $(HANDOFF)"

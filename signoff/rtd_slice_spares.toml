@@ -1,4 +1,4 @@
-# Sign-off of the slice of release 1.2: spare cell clusters added to the released slice
+# Sign-off of the slice of release 1.3: the slice's final database with spare cell clusters added
 include = "signoff/rtd_slice.limits.toml"
 design = "designs/rtd_slice.json"
 
@@ -11,13 +11,13 @@ synth = "build/rtd_slice/synth/rtd_slice.v"
 def = "build/rtd_slice_spares/$stage/rtd_slice.def"
 gds = "build/rtd_slice_spares/final/rtd_slice.gds"
 
-# Everything of the released slice stays: the spares are new cells on their own tie nets, and
-# the repair may only add hold buffers in front of released pins.
+# Everything of the final database stays: the spares are new cells on their own tie nets, and
+# the repair may only add hold buffers in front of its pins.
 [frozen]
 start = "build/rtd_slice/final/rtd_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["spare_*"]
-reason = "release 1.2 adds spare cell clusters, each cell named spare_<cluster>_<kind> and tied low by its cluster's tie cell"
+reason = "the spare stage adds clusters of spare cells, each cell named spare_<cluster>_<kind> and tied low by its cluster's tie cell"
 
 [[mode]]
 name = "func"

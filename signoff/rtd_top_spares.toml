@@ -1,7 +1,7 @@
-# Sign-off of the top of release 1.2: spare cell clusters added to release 1.1's top, with the
-# slice of release 1.2
+# Sign-off of the top of release 1.3: the top's final database with spare cell clusters added,
+# with the slice of release 1.3
 include = ["signoff/rtd_top.limits.toml", "signoff/rtd_top.bumps.toml"]
-design = "build/rtd_top_eco/src/design.json"
+design = "design.json"
 patience = 4
 
 # The edited database is extracted by sign-off before the repair stage reads it (-D stage=edit).
@@ -9,17 +9,17 @@ patience = 4
 stage = "final"
 
 [files]
-synth = "build/rtd_top_eco/synth/rtd_top.v"
+synth = "build/rtd_top/synth/rtd_top.v"
 def = "build/rtd_top_spares/$stage/rtd_top.def"
 gds = "build/rtd_top_spares/final/rtd_top.gds"
 
-# Everything of release 1.1 stays: the spares are new cells on their own tie nets, and the
-# repair may only add hold buffers in front of released pins.
+# Everything of the final database stays: the spares are new cells on their own tie nets, and
+# the repair may only add hold buffers in front of its pins.
 [frozen]
-start = "build/rtd_top_eco/final/rtd_top.def"
+start = "build/rtd_top/final/rtd_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["spare_*"]
-reason = "release 1.2 adds spare cell clusters, each cell named spare_<cluster>_<kind> and tied low by its cluster's tie cell"
+reason = "the spare stage adds clusters of spare cells, each cell named spare_<cluster>_<kind> and tied low by its cluster's tie cell"
 
 [[mode]]
 name = "func"

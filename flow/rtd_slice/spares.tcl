@@ -1,9 +1,9 @@
-# rtd_slice release 1.2: spare cell clusters added to the released slice
+# rtd_slice: spare cell clusters added to the final slice
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/spares.tcl
 
-# The released slice is read and left as it is; the stage writes its own database.
+# The final slice is read and left as it is; the stage writes its own database.
 read_kit_corners
 read_db $::env(SPARES_START)
 set ::clock_tree_built 1

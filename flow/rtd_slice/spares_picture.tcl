@@ -1,4 +1,4 @@
-# rtd_slice release 1.2: the slice with its spare cells highlighted
+# rtd_slice: the slice with its spare cells highlighted
 set build $::env(BLOCK_BUILD)
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,4 +1,4 @@
-# rtd_slice release 1.2: hold repair of the slice with spares, with sign-off's parasitics
+# rtd_slice: hold repair of the slice with spares, with sign-off's parasitics
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/spares.tcl

@@ -1,9 +1,9 @@
-# rtd_top release 1.2: spare cell clusters added to release 1.1's top
+# rtd_top: spare cell clusters added to the final top
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/spares.tcl
 
-# Release 1.1's final database is read and left as it is; the stage writes its own.
+# The final database is read and left as it is; the stage writes its own.
 read_top_corners
 read_db $::env(SPARES_START)
 set_top_wires

@@ -1,4 +1,4 @@
-# rtd_top release 1.2: hold repair of the top with spares, with sign-off's parasitics
+# rtd_top: hold repair of the top with spares, with sign-off's parasitics
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/spares.tcl
