@@ -67,6 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=hole_race",
       "+test=burst_group",
       "+test=aging_race",
       "+test=aging_silent",
@@ -76,8 +77,7 @@
       "+test=ahb_reset",
       "+test=registers",
       "+test=counters",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2"
     ]
   },
   "spec": "doc/spec.rst",

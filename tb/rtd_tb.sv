@@ -11,6 +11,12 @@ class rtd_tb_random;
     void'(next());
   endfunction
 
+  // the sequence that a run seeded with value alone would draw
+  static function void restart(longint unsigned value);
+    state = 64'h9E37_79B9_7F4A_7C15;
+    seed(value);
+  endfunction
+
   static function int unsigned next();
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
@@ -71,6 +77,22 @@ module rtd_tb;
   // cycles a clear may wait while a due block waits behind it
   localparam int AGING_GAP = 96;
 
+  // A tick leaves the north band's tick register at edge t and reaches the
+  // slice's counters at t+3, like a beat accepted at t. A block whose beat was
+  // accepted at a therefore expires at the third tick after a, one at a itself
+  // losing to the beat. The pending entry is registered by the encoder at t+4,
+  // in_pause at t+5 and the station passes it at t+6. No edge is stated for
+  // the north band, so t+8 is derived: no beat may be accepted at the marker's
+  // own edge and cell_ready comes from a register, so the request must be seen
+  // one cycle before the marker. The marker enters the port register at t+8
+  // when no beat or hole is in its way, and never earlier.
+  localparam int TICK_TO_MARKER = 8;
+
+  // refresh chains of one slice, and the edges behind the present at which
+  // the bench settles its estimate of the aging timer
+  localparam int CHAINS = 3;
+  localparam int TIMER_SETTLED = 6;
+
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
   localparam int RESP_CUT = 2;
@@ -82,6 +104,7 @@ module rtd_tb;
   localparam int AUTO_NONE = 0;
   localparam int AUTO_REFRESH = 1;
   localparam int AUTO_RANDOM = 2;
+  localparam int AUTO_KEEP = 3;
 
   // clocks
   real period_ns;
@@ -248,6 +271,20 @@ module rtd_tb;
   int drop_percent = 0;
   int reserved_percent = 0;
   int main_last_accept[SLICES];
+
+  // refresh chains, each on one block of one link
+  bit chains_on = 1'b0;
+  int chain_period = 1;
+  int chain_count[SLICES];
+  int chain_link[SLICES][CHAINS];
+  int chain_block[SLICES][CHAINS];
+  int chain_shift[SLICES][CHAINS];
+  int chain_before[SLICES][CHAINS];
+  int chain_last[SLICES][CHAINS];
+  bit chain_armed[SLICES][CHAINS];
+  int chain_queued[SLICES];
+  int chain_ahead[SLICES];
+  int chain_late[SLICES];
   int ready_mode[SLICES];
   int ready_percent[SLICES];
   wide_t link_state_next;
@@ -277,6 +314,7 @@ module rtd_tb;
   // cycles in which the north band may hold, or surely holds, a credit
   int possible_count[SLICES][MAX_EDGES];
   int certain_count[SLICES][MAX_EDGES];
+  int timer_estimate[SLICES][MAX_EDGES];
 
   // records
   typedef struct {
@@ -618,6 +656,9 @@ module rtd_tb;
       link = auto_link[k];
       auto_link[k] = (auto_link[k] + 1) % LINKS;
       group = 4 * auto_block[k] + below(4);
+    end else if (auto_mode[k] == AUTO_KEEP) begin
+      link = auto_link[k];
+      group = 4 * auto_block[k] + below(4);
     end else begin
       link = below(LINKS);
       group = below(GROUPS);
@@ -653,6 +694,148 @@ module rtd_tb;
     end
   endfunction
 
+  // marker of a clear of the block between the edges from and to, or NEVER
+  function automatic int marker_between(int k, int link, int block, int from, int to);
+    for (int i = clear_history[k].size() - 1; i >= 0; i--) begin
+      if (clear_history[k][i].marker <= from) begin
+        return NEVER;
+      end
+      if (clear_history[k][i].link == link && clear_history[k][i].block == block
+          && clear_history[k][i].marker < to) begin
+        return clear_history[k][i].marker;
+      end
+    end
+    return NEVER;
+  endfunction
+
+  // Credits that the slice holds back from the north band, a number of edges
+  // after the marker of a clear sequence under full load. The commit, three
+  // edges after the marker, takes the four reserved records, so the returns of
+  // the four beats accepted before the hole grant nothing, and the grants for
+  // the four clear records make up for them later.
+  function automatic int held_back(int after);
+    if (after < 5 || after > 20) begin
+      return 0;
+    end
+    if (after >= 11 && after <= 14) begin
+      return 4;
+    end
+    return after < 11 ? (after - 3) / 2 : (22 - after) / 2;
+  endfunction
+
+  // The timer estimate of a slice is settled TIMER_SETTLED edges behind the
+  // present, once the clear sequences that hold back credits then are known.
+  function automatic void settle_timer(int now);
+    int x;
+    x = now - TIMER_SETTLED;
+    if (x < 1 || x >= MAX_EDGES) begin
+      return;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      int held;
+      held = 0;
+      foreach (sequences[k][i]) begin
+        held += held_back(x - sequences[k][i].m_hi);
+      end
+      timer_estimate[k][x] = timer_estimate[k][x - 1]
+                             + int'(up_history[k][x % HISTORY] && credit_history[k][x % HISTORY] - held >= 1);
+    end
+  endfunction
+
+  // Cycles that the aging timer of slice k counted after edge from and up to
+  // edge to, as far as the bench can tell. Only the chains aim with it.
+  function automatic int timer_cycles(int k, int from, int to, int now);
+    int settled;
+    settled = now - TIMER_SETTLED;
+    if (from >= settled) begin
+      return possible_count[k][to] - possible_count[k][from];
+    end
+    if (to <= settled) begin
+      return timer_estimate[k][to] - timer_estimate[k][from];
+    end
+    return timer_estimate[k][settled] - timer_estimate[k][from] + possible_count[k][to] - possible_count[k][settled];
+  endfunction
+
+  // A chain refreshes its block one timer cycle after three aging periods
+  // since the refresh before, which is one cycle after the block's third tick
+  // at the earliest. Each refresh then lands one counted cycle later after the
+  // expiry than the one before, so the refreshes walk through the edges
+  // between the expiry and the marker. A refresh that comes after the marker
+  // finds its block cleared, and the marker, which follows the third tick by
+  // TICK_TO_MARKER edges, shows by how much it was late. The next refresh is
+  // brought forward by that much, back to the first cycles after the expiry.
+  // The first clear record follows the marker by 10 edges, so the clear of a
+  // late refresh is seen 12 edges after the refresh at the latest.
+  function automatic void step_chains(int now);
+    for (int k = 0; k < SLICES; k++) begin
+      // refresh accepted
+      if (chain_queued[k] >= 0 && main_queue[k].size() == 0) begin
+        int c;
+        c = chain_queued[k];
+        chain_before[k][c] = chain_last[k][c];
+        chain_last[k][c] = main_last_accept[k];
+        chain_armed[k][c] = 1'b0;
+        chain_queued[k] = -1;
+      end
+
+      // outcome of the refresh before
+      for (int c = 0; c < chain_count[k]; c++) begin
+        if (!chain_armed[k][c] && chain_last[k][c] >= 0 && now >= chain_last[k][c] + 12) begin
+          chain_shift[k][c] = 0;
+          if (chain_before[k][c] >= 0) begin
+            int marker;
+            marker = marker_between(k, chain_link[k][c], chain_block[k][c], chain_before[k][c], chain_last[k][c]);
+            if (marker != NEVER) begin
+              int late;
+              late = timer_cycles(k, max_of(marker - TICK_TO_MARKER, 0), chain_last[k][c], now);
+              chain_shift[k][c] = below(3) - late % chain_period;
+              if (trace) begin
+                $display("trace: slice %0d chain %0d marker %0d, %0d cycles late", k, c, marker, late);
+              end
+              chain_late[k]++;
+            end else begin
+              chain_ahead[k]++;
+            end
+            if (trace) begin
+              $display("trace: slice %0d chain %0d refreshed at %0d, %0d edges after the refresh before, %s", k, c,
+                       chain_last[k][c], chain_last[k][c] - chain_before[k][c],
+                       marker != NEVER ? "after its clear" : "ahead");
+            end
+          end
+          chain_armed[k][c] = 1'b1;
+        end
+      end
+
+      // next refresh
+      if (chains_on && chain_queued[k] < 0 && main_queue[k].size() == 0) begin
+        for (int c = 0; c < chain_count[k]; c++) begin
+          if (chain_queued[k] < 0 && chain_armed[k][c]
+              && (chain_last[k][c] < 0
+                  || timer_cycles(k, chain_last[k][c], now, now) >= 3 * chain_period + 1 + chain_shift[k][c])) begin
+            push_beat(k, cell_beat(chain_link[k][c], 4 * chain_block[k][c] + below(4), random_lane()));
+            chain_queued[k] = c;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // chain c of slice k on a link and block, started later
+  function automatic void place_chain(int k, int c, int link, int block);
+    chain_count[k] = max_of(chain_count[k], c + 1);
+    chain_link[k][c] = link;
+    chain_block[k][c] = block;
+    chain_shift[k][c] = 0;
+    chain_before[k][c] = -1;
+    chain_last[k][c] = -1;
+    chain_armed[k][c] = 1'b0;
+  endfunction
+
+  // its block written at once, and then refreshed again and again
+  function automatic void start_chain(int k, int c);
+    chain_armed[k][c] = 1'b1;
+  endfunction
+
   function automatic void drive_inputs(int now);
     int next;
     next = now + 1;
@@ -670,8 +853,13 @@ module rtd_tb;
       if (offering[k] && chance(withdraw_percent[k])) begin
         offering[k] = 1'b0;
       end
-      if (!offering[k] && main_queue[k].size() == 0 && back_queue[k].size() == 0 && auto_mode[k] != AUTO_NONE) begin
+      if (!offering[k] && back_queue[k].size() == 0 && auto_mode[k] != AUTO_NONE) begin
         make_auto_item(k, next);
+      end
+      // a chain's refresh takes the place of a waiting background beat
+      if (chains_on && offering[k] && !offer_main[k] && main_queue[k].size() > 0
+          && eligible(k, main_queue[k][0], next)) begin
+        offering[k] = 1'b0;
       end
       if (!offering[k] && chance(valid_percent[k])) begin
         if (main_queue[k].size() > 0 && eligible(k, main_queue[k][0], next)) begin
@@ -812,15 +1000,14 @@ module rtd_tb;
                        k, show(seen), last_slot[k]));
         seq_m_lo[k] = seq_m_hi[k];
       end
-      // The third tick leaves the north band at least two edges ahead of the
-      // marker (station, slice port, counter, encoder), where a hole asked for
-      // by another entry is already on its way and the encoder holds this one
-      // when the marker arrives. Counting may be off by one edge at each end
-      // of the window.
+      // A marker carries the entry that its hole was asked for, and the slice
+      // asks only for a pending entry, so the third tick of that entry left
+      // the north band TICK_TO_MARKER edges ahead of the marker at the latest.
+      // Counting may be off by one edge at each end of the window.
       last = model.last_beat[k][link][group / 4];
       counted = 0;
-      if (last >= 0 && seq_m_hi[k] - 2 > last && seq_m_hi[k] < MAX_EDGES) begin
-        counted = possible_count[k][seq_m_hi[k] - 2] - possible_count[k][last] + 2;
+      if (last >= 0 && seq_m_hi[k] - TICK_TO_MARKER > last && seq_m_hi[k] < MAX_EDGES) begin
+        counted = possible_count[k][seq_m_hi[k] - TICK_TO_MARKER] - possible_count[k][last] + 2;
       end
       period = model.shortest_period(last, seq_m_hi[k]);
       reason = model.clear_fault(k, link, group / 4, counted, period);
@@ -1022,9 +1209,12 @@ module rtd_tb;
     return count;
   endfunction
 
-  function automatic bit near_marker(int k, int at);
+  // Whether a hole may hold cell_ready low in the cycle after edge at. Every
+  // hole carries a clear sequence, so only the holes of the sequences seen
+  // count.
+  function automatic bit in_hole(int k, int at);
     for (int i = 0; i < sequences[k].size(); i++) begin
-      if (at >= sequences[k][i].m_lo - 14 && at <= sequences[k][i].m_hi + 7) begin
+      if (at >= sequences[k][i].m_lo - 1 && at <= sequences[k][i].m_hi + 6) begin
         return 1'b1;
       end
     end
@@ -1090,18 +1280,21 @@ module rtd_tb;
     if (steady) begin
       bit should;
       should = credit_history[k][slot] - 4 * active_sequences(k, at) >= 1 && !accept_history[k][slot];
-      if (should && !ready_history[k][slot] && !near_marker(k, at)) begin
-        low_run[k]++;
-        if (low_run[k] == 15) begin
-          fail($sformatf("slice %0d: cell_ready low for 15 cycles up to %0d with a credit and no hole", k, at));
+      if (should && !ready_history[k][slot] && !in_hole(k, at)) begin
+        // Only the first two of a slice are reported, so that a run with many
+        // still reaches its figures.
+        if (low_run[k] == 0) begin
+          unused_holes[k]++;
+          if (unused_holes[k] <= 2) begin
+            fail($sformatf("slice %0d: cell_ready low after edge %0d with a credit, outside the hole of any clear sequence",
+                           k, at));
+          end
         end
+        low_run[k]++;
         return;
       end
     end
-    if (low_run[k] > 0) begin
-      unused_holes[k]++;
-      low_run[k] = 0;
-    end
+    low_run[k] = 0;
     while (sequences[k].size() > 0 && sequences[k][0].finish < at - 200) begin
       void'(sequences[k].pop_front());
     end
@@ -1217,6 +1410,8 @@ module rtd_tb;
       account_edge(now);
       step_phase(now);
       check_ready(now);
+      settle_timer(now);
+      step_chains(now);
       drive_inputs(now);
       watch_records(now);
       for (int k = 0; k < SLICES; k++) begin
@@ -1793,7 +1988,7 @@ module rtd_tb;
       for (int k = 0; k < SLICES; k++) begin
         unused += unused_holes[k];
       end
-      $display("bench: %0d edges, latency %0d to %0d, holes unused %0d, marker distance 2: %0d, 3: %0d, 4+: %0d, idle: %0d",
+      $display("bench: %0d edges, latency %0d to %0d, holes without a clear %0d, marker distance 2: %0d, 3: %0d, 4+: %0d, idle: %0d",
                edge_count, latency_min, latency_max, unused, hole_distance[0], hole_distance[1],
                hole_distance[2], hole_distance[3]);
       $display("bench: %0d blocks watched while expiring alone", alone_watched);
@@ -1814,10 +2009,89 @@ module rtd_tb;
 
   // tests
 
+  // Updates per cycle of slice k, over its slots after edge from and up to
+  // edge to, from the first of them to the last. The slots are its accepted
+  // beats and the clear beats of the sequences whose marker is known exactly.
+  function automatic real update_rate(int k, int from, int to);
+    int first;
+    int last;
+    int count;
+    real rate;
+    slots[k].sort();
+    first = NEVER;
+    last = 0;
+    count = 0;
+    foreach (slots[k][i]) begin
+      if (slots[k][i] > from && slots[k][i] <= to) begin
+        first = min_of(first, slots[k][i]);
+        last = max_of(last, slots[k][i]);
+        count++;
+      end
+    end
+    if (count == 0) begin
+      fail($sformatf("slice %0d: no update between edges %0d and %0d", k, from, to));
+      return 0.0;
+    end
+    rate = real'(count) / real'(last - first + 2);
+    $display("bench: slice %0d: %0d updates from edge %0d to %0d, %0.4f a cycle", k, count, first, last, rate);
+    if (rate < 0.5) begin
+      int shown;
+      shown = 0;
+      for (int i = 1; i < slots[k].size() && shown < 6; i++) begin
+        if (slots[k][i] > first && slots[k][i] <= last && slots[k][i] - slots[k][i - 1] > 2) begin
+          $display("bench: slice %0d: no update slot between %0d and %0d", k, slots[k][i - 1], slots[k][i]);
+          shown++;
+        end
+      end
+    end
+    return rate;
+  endfunction
+
+  function automatic bit chain_owns(int k, int link, int block);
+    for (int c = 0; c < chain_count[k]; c++) begin
+      if (chain_link[k][c] == link && chain_block[k][c] == block) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit burst_done();
+    for (int k = 0; k < SLICES; k++) begin
+      if (back_queue[k].size() == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void show_chains();
+    for (int k = 0; k < SLICES; k++) begin
+      $display("bench: slice %0d: %0d refreshes with no clear of their block since the refresh before, %0d after one",
+               k, chain_ahead[k], chain_late[k]);
+    end
+  endfunction
+
+  // The refreshes of each slice must fall on both sides of their blocks'
+  // markers, many of them ahead.
+  function automatic void check_chains(int least_ahead);
+    for (int k = 0; k < SLICES; k++) begin
+      if (chain_late[k] == 0 || chain_ahead[k] < least_ahead) begin
+        fail($sformatf("slice %0d: %0d refreshes ahead of their block's clear and %0d after it, expected %0d and 1",
+                       k, chain_ahead[k], chain_late[k], least_ahead));
+      end
+    end
+  endfunction
+
+  // The sustained workload: every link of every slice sends cells, and on
+  // each slice CHAINS links refresh a block of their own just as it expires.
+  // The aging period steps through 48, 64 and 80 cycles. The figures are taken
+  // over the edges in which every slice had a beat waiting for every slot.
   task automatic test_workload(int cells_per_link = 16);
-    int first[SLICES];
-    int last[SLICES];
     int start;
+    int stop;
+    int period;
+    int change;
     real least;
     begin
       wide_t state;
@@ -1831,72 +2105,93 @@ module rtd_tb;
     for (int k = 0; k < SLICES; k++) begin
       reg_write(reg_address(REG_THRESHOLD, k), 9 + below(7));
     end
-    set_aging(600);
+    period = 48;
+    chain_period = period;
+    set_aging(period);
     wait_edges(20);
     order_check = 1'b1;
 
-    // every link of every slice in turn, four-beat cells to random blocks
+    for (int k = 0; k < SLICES; k++) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        place_chain(k, c, (k + c * LINKS / CHAINS) % LINKS, (5 * k + 3 * c) % BLOCKS);
+      end
+    end
+
+    // Each link sends its cells to a block of its own, one beat of every link
+    // in turn, so that a cell takes four rounds and many links write one
+    // group in each round. After a cell a link may move to another block, and
+    // the block that it leaves expires and is cleared.
     for (int k = 0; k < SLICES; k++) begin
       int order[LINKS];
-      for (int c = 0; c < cells_per_link * LINKS; c++) begin
-        if (c % LINKS == 0) begin
-          for (int l = 0; l < LINKS; l++) begin
-            order[l] = l;
-          end
-          for (int l = LINKS - 1; l > 0; l--) begin
-            int other;
-            int keep;
-            other = below(l + 1);
-            keep = order[l];
-            order[l] = order[other];
-            order[other] = keep;
+      int block[LINKS];
+      for (int l = 0; l < LINKS; l++) begin
+        order[l] = l;
+      end
+      for (int l = LINKS - 1; l > 0; l--) begin
+        int other;
+        int keep;
+        other = below(l + 1);
+        keep = order[l];
+        order[l] = order[other];
+        order[other] = keep;
+      end
+      for (int round = 0; round < 4 * cells_per_link; round++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          if (round == 0 || round % 4 == 0 && chance(4)) begin
+            block[l] = below(BLOCKS);
+            while (chain_owns(k, l, block[l])) begin
+              block[l] = below(BLOCKS);
+            end
           end
         end
-        push_cell(k, order[c % LINKS], below(BLOCKS));
+        // The order turns by one link a round, so that a link's beats are
+        // LINKS - 1 beats apart, well inside two aging periods.
+        for (int i = 0; i < LINKS; i++) begin
+          int link;
+          link = order[(i + round) % LINKS];
+          push_beat(k, cell_beat(link, 4 * block[link] + round % 4, random_lane()), 0, 0, 1'b1);
+        end
       end
       slots[k].delete();
     end
+    chains_on = 1'b1;
+
+    // Refresh chains, started about a period apart. Each chain's block then
+    // expires at every third tick, and the chains take turns.
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        start_chain(k, c);
+      end
+      wait_edges(3 * period / 2);
+    end
     start = edge_count;
+
+    // a new period every 800 edges, until the first slice has sent its cells
+    change = start + 800;
+    while (!burst_done()) begin
+      if (edge_count >= change) begin
+        period = period == 80 ? 48 : period + 16;
+        chain_period = period;
+        set_aging(period);
+        change += 800;
+      end
+      wait_edges(1);
+    end
+    stop = edge_count;
+    chains_on = 1'b0;
+    set_aging(0);
     wait_sent(6000);
     wait_drained(2000);
 
     least = 1.0;
     for (int k = 0; k < SLICES; k++) begin
-      slots[k].sort();
-    end
-    for (int k = 0; k < SLICES; k++) begin
-      int count;
       real rate;
-      first[k] = NEVER;
-      last[k] = 0;
-      for (int i = 0; i < slots[k].size(); i++) begin
-        if (slots[k][i] > start && slots[k][i] <= last_accept[k]) begin
-          first[k] = min_of(first[k], slots[k][i]);
-          last[k] = max_of(last[k], slots[k][i]);
-        end
-      end
-      count = 0;
-      for (int i = 0; i < slots[k].size(); i++) begin
-        if (slots[k][i] >= first[k] && slots[k][i] <= last[k]) begin
-          count++;
-        end
-      end
-      rate = real'(count) / real'(last[k] - first[k] + 2);
-      $display("bench: slice %0d: %0d updates from edge %0d to %0d, %0.4f a cycle", k, count, first[k], last[k], rate);
-      if (rate < 0.5) begin
-        int shown;
-        shown = 0;
-        for (int i = 1; i < slots[k].size() && shown < 6; i++) begin
-          if (slots[k][i] > first[k] && slots[k][i] <= last[k] && slots[k][i] - slots[k][i - 1] > 2) begin
-            $display("bench: slice %0d: no update slot between %0d and %0d", k, slots[k][i - 1], slots[k][i]);
-            shown++;
-          end
-        end
-      end
+      rate = update_rate(k, start, stop);
       if (rate < least) begin
         least = rate;
       end
     end
+    show_chains();
     $display("FIGURE updates_per_cycle %0.4f", least);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
@@ -1906,7 +2201,65 @@ module rtd_tb;
     if (least < 0.5) begin
       fail($sformatf("a slice made %0.4f updates a cycle, expected 0.5", least));
     end
+    check_chains(cells_per_link / 4);
+  endtask
+
+  // A block refreshed just after it expires, on every slice at once and at
+  // full load. The beats of one kept block fill the slots that the refreshes
+  // leave, and the aging period steps from 4 to 11 cycles every 250 edges.
+  task automatic test_hole_race();
+    int start;
+    int stop;
+    real least;
+    common_setup(12);
+    order_check = 1'b1;
+    chain_period = 4;
+    set_aging(chain_period);
+    chains_on = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      auto_mode[k] = AUTO_KEEP;
+      auto_link[k] = (k * LINKS / SLICES + LINKS / 2) % LINKS;
+      auto_block[k] = (k + BLOCKS / 2) % BLOCKS;
+    end
+    // the chains start an edge apart, to spread their phases
+    for (int k = 0; k < SLICES; k++) begin
+      place_chain(k, 0, k * LINKS / SLICES, k % BLOCKS);
+      start_chain(k, 0);
+      wait_edges(1);
+    end
+    wait_edges(60);
+
+    start = edge_count;
+    for (int period = 4; period <= 11; period++) begin
+      if (period > 4) begin
+        chain_period = period;
+        set_aging(period);
+      end
+      wait_edges(start + 250 * (period - 3) - edge_count);
+    end
+    stop = edge_count;
+    chains_on = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      auto_mode[k] = AUTO_NONE;
+    end
     set_aging(0);
+    wait_sent(400);
+    wait_drained(2000);
+
+    least = 1.0;
+    for (int k = 0; k < SLICES; k++) begin
+      real rate;
+      rate = update_rate(k, start, stop);
+      if (rate < least) begin
+        least = rate;
+      end
+    end
+    show_chains();
+    $display("bench: hole race: at least %0.4f updates a cycle on every slice", least);
+    if (least < 0.5) begin
+      fail($sformatf("a slice made %0.4f updates a cycle with refreshes racing its holes, expected 0.5", least));
+    end
+    check_chains(10);
   endtask
 
   task automatic test_burst_group();
@@ -2277,16 +2630,7 @@ module rtd_tb;
     set_aging(0);
   endtask
 
-  // Aging to the exact edge. A tick leaves the north band's tick register at
-  // edge t and reaches the slice's counters at t+3, like a beat accepted at t.
-  // A block whose beat was accepted at a therefore expires at the third tick
-  // after a, one at a itself losing to the beat. The pending entry is
-  // registered by the encoder at t+4, in_pause at t+5 and the station passes
-  // it at t+6. No edge is stated for the north band, so t+8 is derived: no
-  // beat may be accepted at the marker's own edge and cell_ready comes from a
-  // register, so the request must be seen one cycle before the marker. The
-  // marker enters the port register at t+8 when no beat or hole is in its way.
-  localparam int TICK_TO_MARKER = 8;
+  // aging to the exact edge
 
   // marker of the first clear of a block after edge from, or NEVER
   function automatic int marker_after(int k, int link, int block, int from, output bit exact);
@@ -2674,7 +3018,7 @@ module rtd_tb;
   endtask
 
   // The bench at another LINKS value: the ID, each of the LINKS/4 enable words
-  // alone against the flags, the word past the last refused, then a short
+  // alone against the flags, the word past the last refused, then a shorter
   // workload against the model.
   task automatic test_links();
     logic [31:0] unused;
@@ -2700,7 +3044,7 @@ module rtd_tb;
     @(negedge hclk);
     reg_access(1'b0, reg_address(REG_ENABLE, 0) + 12'(4 * ENABLE_WORDS), '0, unused, response);
     check_settings();
-    test_workload(4);
+    test_workload(8);
   endtask
 
   task automatic test_backpressure();
@@ -3228,6 +3572,16 @@ module rtd_tb;
 
   // main sequence
 
+  // random numbers as drawn for a seed and the test's name
+  function automatic void seed_random(int seed);
+    longint unsigned mix;
+    mix = 64'(seed) * 64'hD1B5_4A32_D192_ED03;
+    for (int i = 0; i < test_name.len(); i++) begin
+      mix = mix ^ (64'(test_name.getc(i)) << (8 * (i % 8)));
+    end
+    rtd_tb_random::restart(mix);
+  endfunction
+
   int watchdog_ns = 20000;
   int aging_period_arg = 40;
 
@@ -3240,11 +3594,24 @@ module rtd_tb;
 
   initial begin
     int seed;
+    int rounds;
     model = new();
     traffic_defaults();
     clear_slices(0);
     for (int k = 0; k < SLICES; k++) begin
       main_last_accept[k] = 0;
+      chain_count[k] = 0;
+      chain_queued[k] = -1;
+      chain_ahead[k] = 0;
+      chain_late[k] = 0;
+      for (int c = 0; c < CHAINS; c++) begin
+        chain_link[k][c] = 0;
+        chain_block[k][c] = 0;
+        chain_shift[k][c] = 0;
+        chain_before[k][c] = -1;
+        chain_last[k][c] = -1;
+        chain_armed[k][c] = 1'b0;
+      end
       last_accept[k] = -10;
       last_valid_accept[k] = -10;
       rec_ready_low[k] = 0;
@@ -3282,6 +3649,7 @@ module rtd_tb;
       end
       possible_count[k][0] = 0;
       certain_count[k][0] = 0;
+      timer_estimate[k][0] = 0;
     end
     for (int i = 0; i < 4; i++) begin
       hole_distance[i] = 0;
@@ -3294,16 +3662,12 @@ module rtd_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    rtd_tb_report::test = test_name;
-    begin
-      longint unsigned mix;
-      mix = 64'(seed) * 64'hD1B5_4A32_D192_ED03;
-      for (int i = 0; i < test_name.len(); i++) begin
-        mix = mix ^ (64'(test_name.getc(i)) << (8 * (i % 8)));
-      end
-      rtd_tb_random::seed(mix);
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 1;
     end
-    watchdog_ns = test_name == "random" || test_name == "ahb_reset" ? 30000 : 20000;
+    rtd_tb_report::test = test_name;
+    seed_random(seed);
+    watchdog_ns = test_name == "random" ? 30000 * rounds : test_name == "ahb_reset" ? 30000 : 20000;
     void'($value$plusargs("aging_period=%d", aging_period_arg));
     if (test_name == "aging_exact") begin
       watchdog_ns += 16 * aging_period_arg;
@@ -3313,6 +3677,7 @@ module rtd_tb;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
+      "hole_race": test_hole_race();
       "burst_group": test_burst_group();
       "aging_race": test_aging_race();
       "aging_silent": test_aging_silent();
@@ -3323,7 +3688,16 @@ module rtd_tb;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "registers": test_registers();
-      "random": test_random();
+      "random": begin
+        // +rounds=N runs the test again with each of the next seeds
+        for (int round = 0; round < rounds; round++) begin
+          if (round > 0) begin
+            $display("bench: round %0d, seed %0d", round + 1, seed + round);
+            seed_random(seed + round);
+          end
+          test_random();
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
