@@ -73,8 +73,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# signoff run --only frozen on the edited slice gave 78 rerouted nets: the 19 tie nets and 59
-# neighbours that the router moved to reach the 589 tie pins. The bound leaves room for the
+# signoff run --only frozen on the edited slice gave 65 rerouted nets: the 19 tie nets and 46
+# neighbours that the router moved to reach the tie pins. The bound leaves room for the
 # nets of a few repair buffers.
 [[goal]]
 figure = "nets_rerouted"

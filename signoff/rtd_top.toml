@@ -64,14 +64,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.chain"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released by its own three-stage synchronizer"
+reason = "core reset pin, asserted at once and released by its own synchronizer of three clearing stages and an output register"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_ahb_reset_sync.chain"]
 modes = ["func"]
-reason = "AHB reset pin, asserted at once and released by its own three-stage synchronizer"
+reason = "AHB reset pin, asserted at once and released by its own synchronizer of two clearing stages and an output register"
 
 # register handshake between hclk and core_clk
 [[crossing]]

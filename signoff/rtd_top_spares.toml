@@ -78,14 +78,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.chain"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released by its own three-stage synchronizer"
+reason = "core reset pin, asserted at once and released by its own synchronizer of three clearing stages and an output register"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_ahb_reset_sync.chain"]
 modes = ["func"]
-reason = "AHB reset pin, asserted at once and released by its own three-stage synchronizer"
+reason = "AHB reset pin, asserted at once and released by its own synchronizer of two clearing stages and an output register"
 
 # register handshake between hclk and core_clk
 [[crossing]]
@@ -105,12 +105,12 @@ from = ["u_regs.u_read.value"]
 to = ["u_ahb.u_read.value"]
 reason = "read word, loaded before the acknowledge rises and taken on the synchronized acknowledge"
 
-# Goals of the change. The stage adds 83 clusters of 14 cells (1,162 spare cells); the repair may
+# Goals of the change. The stage adds 87 clusters of 14 cells (1,218 spare cells); the repair may
 # add hold buffers, which the run record lists.
 [[goal]]
 figure = "cells_added"
-min = 1162
-max = 1180
+min = 1218
+max = 1236
 
 [[goal]]
 figure = "cells_removed"
@@ -124,9 +124,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# signoff run --only frozen on the edited top gave 335 rerouted nets: the 83 tie nets and 252
-# neighbours that the router moved to reach the 2,573 tie pins. The bound leaves room for the
-# nets of a few repair buffers.
+# signoff run --only frozen on the edited top gave 297 rerouted nets: the 87 tie nets and 210
+# neighbours that the router moved to reach the tie pins. The bound leaves room for the nets of
+# a few repair buffers.
 [[goal]]
 figure = "nets_rerouted"
 max = 450
