@@ -7,7 +7,7 @@ package rtd_ref_pkg;
   localparam int NEVER = 32'h3fff_ffff;
 
   localparam logic [31:0] ID_VALUE = {16'h5254, 8'(SLICES), 8'(LINKS)};
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
   localparam logic [31:0] THRESHOLD_RESET = 32'd1;
 
   typedef logic [LANE_W-1:0] lane_t;

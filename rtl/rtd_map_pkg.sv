@@ -24,6 +24,6 @@ package rtd_map_pkg;
   parameter logic [31:0] ID_VALUE = {16'h5254, 8'(SLICES), 8'(LINKS)};
 
   // release 1.1
-  parameter logic [31:0] REVISION_VALUE = 32'h0000_0101;
+  parameter logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
 endpackage
