@@ -11,27 +11,36 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 
 # An input that meets logic rather than a port register gets a buffer at its pin, because
 # sign-off wants a buffer between every switching port and its logic. The clock is left to the
-# tree and scan_en, which is constant in each mode, to repair.
+# tree and scan_en, which is constant in each mode, to repair. An output that a register drives
+# directly, as the last flop of a scan chain does, gets a buffer in the same way. The buffers are
+# kept from the repairs, whose buffer removal would otherwise take them out again.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {}
 foreach term [$block getBTerms] {
   set name [$term getName]
-  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $name in {core_clk scan_en}} continue
+  if {[$term getSigType] ne "SIGNAL" || $name in {core_clk scan_en}} continue
   set net [$term getNet]
   if {$net eq "NULL"} continue
-  set logic 0
+  set unbuffered 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(S?DFF|SDFH|BUF)} [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$term getIoType] eq "INPUT" && ![$iterm isOutputSignal] && ![regexp {^(S?DFF|SDFH|BUF)} $master]} {
+      set unbuffered 1
+    }
+    if {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|INV)} $master]} {
+      set unbuffered 1
     }
   }
-  if {$logic} {
-    lassign [[$term getBBox] ll] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
-      -buffer_name port_buffer -net_name port_buffer
-    puts "placed: $name buffered at its pin"
-  }
+  if {!$unbuffered} continue
+  lassign [[$term getBBox] ll] x y
+  lappend port_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_buffer -net_name port_buffer]
+  puts "placed: $name buffered at its pin"
+}
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
 }
 
 # repair and legal placement
