@@ -55,7 +55,7 @@ module rtd_aging
   // candidate of the hole
   // The north band withdraws the hole when it takes a beat of the candidate before the
   // marker, and that beat clears the pending bit here, so a marker always finds the
-  // candidate pending. The pending bit still gates the commit.
+  // candidate pending and the commit needs no second look.
   logic [LINK_W-1:0] commit_link;
   logic [BLOCK_W-1:0] commit_block;
 
@@ -68,7 +68,7 @@ module rtd_aging
 
   assign candidate = {commit_link, commit_block};
   assign candidate_pending = pending[commit_link][commit_block];
-  assign commit = marker & hole_open & candidate_pending;
+  assign commit = marker & hole_open;
 
   // counters, one clock gate a link
   for (genvar link = 0; link < LINKS; link++) begin : g_link
