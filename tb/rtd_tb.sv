@@ -734,7 +734,7 @@ module rtd_tb;
     for (int k = 0; k < SLICES; k++) begin
       int held;
       held = 0;
-      foreach (sequences[k][i]) begin
+      for (int i = 0; i < sequences[k].size(); i++) begin
         held += held_back(x - sequences[k][i].m_hi);
       end
       timer_estimate[k][x] = timer_estimate[k][x - 1]
@@ -1234,7 +1234,7 @@ module rtd_tb;
   endfunction
 
   function automatic void check_hole_ready(int k, int at);
-    foreach (sequences[k][i]) begin
+    for (int i = 0; i < sequences[k].size(); i++) begin
       int m;
       m = sequences[k][i].m_hi;
       if (sequences[k][i].exact && m + 8 == at && m - 1 > epoch_start) begin
@@ -2021,7 +2021,7 @@ module rtd_tb;
     first = NEVER;
     last = 0;
     count = 0;
-    foreach (slots[k][i]) begin
+    for (int i = 0; i < slots[k].size(); i++) begin
       if (slots[k][i] > from && slots[k][i] <= to) begin
         first = min_of(first, slots[k][i]);
         last = max_of(last, slots[k][i]);
@@ -2635,7 +2635,7 @@ module rtd_tb;
   // marker of the first clear of a block after edge from, or NEVER
   function automatic int marker_after(int k, int link, int block, int from, output bit exact);
     exact = 1'b0;
-    foreach (clear_history[k][i]) begin
+    for (int i = 0; i < clear_history[k].size(); i++) begin
       if (clear_history[k][i].link == link && clear_history[k][i].block == block
           && clear_history[k][i].marker > from) begin
         exact = clear_history[k][i].exact;
