@@ -261,7 +261,7 @@ and its sign-off.
      - Software reads ID first, and only an ERROR from 0x008 after an OKAY
        from ID means release 1.0 (interface document, section Releases).
      - ``core_reset`` (ERROR during the table clear), ``registers``
-       (REVISION reads 0x00000101)
+       (REVISION reads the release's value)
    * - D6
      - A register test that writes a counter and reads it back expected its
        data, since the counters were marked RW.
@@ -362,3 +362,70 @@ change and its sign-off.
        goal.
      - the goals check of each level's 1.2 sign-off run: 78 nets rerouted
        (at most 120) and 335 (at most 450) (run record 027)
+
+Release 1.3 holes and resets
+----------------------------
+
+Release 1.3 mends two faults of release 1.2 in a new layout of both levels.
+N1 and N3 are those faults, each with the case that shows it. N2 and N4 are
+cases that failed while the mends were worked out. Run record 028 is the
+layout and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - With every slice at full load, block 0 of link 0 expired at edge 283
+       and the slice asked for a hole. A beat of that block was accepted at
+       286, the marker entered the north band at 288, and the slice found
+       nothing pending. ``cell_ready[0]`` was low from 288 to 295 with no clear
+       beat, four update slots lost, and at aging periods of 4 to 11 slice 0
+       made 0.37 updates a cycle.
+     - serious
+     - The slice asks for a hole for one entry and names it on ``in_entry``.
+       The north band withdraws the request when it accepts a beat of that
+       entry before the marker, and the slice ends its hole on the same beat,
+       so every marker carries four clears (specification, section Holes).
+     - ``hole_race`` and ``workload`` (updates per cycle at least 0.5 on every
+       slice), ``aging_race``, ``make model``
+   * - N2
+     - The slice latches its candidate from the registered encoder. A beat of
+       the candidate accepted between the encoder's last look and the
+       request's arrival at the north band refreshed it, a north band that
+       compared only the beats from the arrival on placed the marker, and the
+       hole passed unused.
+     - serious
+     - The north band also compares the candidate with the five port register
+       cycles before the request arrived (specification, section Holes).
+     - ``make model`` and its mutants
+   * - N3
+     - ``core_rst_n`` fell just before an edge. The synchronizer's cleared
+       output reached the register block's first reset stage before the edge
+       and slice k's south band pipeline only after it, so the south band took
+       a record beat at N+3 while the rest of the core was in reset, and
+       RECORDS[k] read 1 after the reset. The output fed 25 first stages, and
+       the AHB one fed 11 of the slave's registers.
+     - serious
+     - Each synchronizer ends in a plain register, the only register that its
+       cleared chain reaches, and the core pipelines behind it are one stage
+       shorter, so the pins see the same edges (specification, section
+       Resets).
+     - ``make check-reset-loads`` on the synthesized and final tops, and
+       ``make check-reset-loads-bad``
+   * - N4
+     - With the AHB output register, an ``hclk`` that starts while
+       ``hresetn`` is low gives one edge from the power-up state before that
+       register is cleared. A request raised there would reach the running
+       core side as a new access with the held registers' power-up contents.
+     - serious
+     - The slave's request also drops while the chain is cleared
+       (specification, section Resets).
+     - ``make check-reset-loads``, which lists the request as the one other
+       register that the chain reaches; no simulation starts ``hclk`` during
+       a reset

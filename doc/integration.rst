@@ -333,6 +333,11 @@ modes, and the uncertainties and derates in its section Timing budgets. The
 block contains both clock trees. ``core_clk`` reaches the spine, the stations
 and the eight slices, and ``hclk`` only the AHB slave at the north end.
 
+The core side runs without ``hclk``, for example during bring-up. With
+``hclk`` stopped, traffic runs on the reset values of the configuration
+registers (Trapani-RTD interface, section Registers), and ``hclk`` may start
+later with an AHB reset.
+
 Because the port budgets count from the mean arrival, the chip's clock tree
 must clock the neighbours' registers at the block's mean arrival. The table
 gives the insertion delay that the timing models carry from each clock pin at
@@ -433,8 +438,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``hresetn`` are active low and may be asserted at any
-time, asynchronously and for any length. Each is released through a
-three-stage synchronizer in the block, and either may be applied alone. The
+time, asynchronously and for any length. Each passes a synchronizer in the
+block (Trapani-RTD specification, section Resets). Either may be applied
+alone, the AHB reset within the clock ratio that the table gives. The
 constraints bound the wire from each pin to its synchronizer by one period of
 its clock, without a hold check. The chip needs no timing relation between a
 reset and the clocks.
@@ -450,19 +456,26 @@ reset and the clocks.
      - Resets the spine's core side and all slices on the same edge. The
        beats, records and credits in flight are discarded, and the
        configuration registers and counters return to their reset values.
-       Each slice then writes zeros to its whole table (64 cycles). Register
-       accesses are answered with ERROR until the clear has ended, and
+       Each slice then writes zeros to its whole table (64 cycles).
        ``cell_ready`` and ``rec_valid`` stay low until the first credits after
        the clear have reached the north band.
      - ``cell_ready`` rises 72 ``core_clk`` edges after the first edge that
        sees the pin high (testbench ``+test=core_reset``, and the top's
        sign-off in run record 017), and a beat can be accepted at the next
-       edge. The first register access after the clear is answered with
-       OKAY. Thresholds, link enables and the aging period must then be
-       written again.
+       edge. The clear ends three edges before ``cell_ready`` rises. A
+       register access whose address phase is taken after the core logic has
+       entered reset and before the clear ends is answered with ERROR. An
+       access taken one ``hclk`` cycle or more after ``cell_ready`` rises is
+       answered with OKAY, and one taken in between may get either.
+       Thresholds, link enables and the aging period must then be written
+       again.
    * - ``hresetn``
      - Resets only the AHB slave and its side of the register handshake. The
-       configuration keeps its values, and traffic continues.
+       configuration keeps its values, and traffic continues. ``hresetn`` may
+       be asserted alone only while the ``core_clk`` period is at most twice
+       the ``hclk`` period, as in both modes. With a slower ``core_clk``, an
+       access made just after the reset can be completed with the acknowledge
+       of an access that the reset cut short.
      - An access whose address phase falls in the first cycles after the pin
        rises, while the slave's synchronized reset is still low, is held with
        ``hreadyout`` low and then carried out or answered with ERROR. It is

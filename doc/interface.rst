@@ -151,7 +151,8 @@ Cell bus
 * no beat was accepted for slice k at the previous edge
 * slice k is not in a hole for aging clears
 
-``cell_ready`` may fall while ``cell_valid`` is high. A beat is transferred
+``cell_ready`` may fall while ``cell_valid`` is high, and ``cell_valid`` may
+fall and ``cell_data`` change before a beat is taken. A beat is transferred
 only when both are high. Accepted beats of one slice are applied in the order
 of acceptance.
 
@@ -184,11 +185,13 @@ its links and 256-destination blocks (block = group / 4). Values 0 to 2 count
 missed aging ticks and 3 means expired.
 
 * The ticks of a slice come from a period timer for that slice in the north
-  band, which counts ``core_clk`` cycles only while the north band holds at
-  least one record credit for the slice. The timer gives a tick and starts
-  again after AGING_PERIOD counted cycles. A tick acts on the counters like a
-  cell beat accepted at the edge at which the north band registers the tick.
-  AGING_PERIOD = 0 stops the timers.
+  band. It counts a ``core_clk`` cycle when the north band's credit counter
+  for the slice holds at least one record credit during that cycle, as the
+  counter stands after the edge that begins the cycle. The timer gives a tick
+  and starts again after AGING_PERIOD counted cycles. A nonzero period written
+  at or below the count already reached gives a tick at the next counted
+  cycle. A tick acts on the counters like a cell beat accepted at the edge at
+  which the north band registers the tick. AGING_PERIOD = 0 stops the timers.
 * A tick advances every counter that is not expired. A counter that reaches 3
   sets its pending bit.
 * A cell beat of a link and block sets the counter to 0 and clears the
@@ -217,8 +220,16 @@ accepted at that edge. The first clear beat takes the slot of the marker, and
 the other three follow two, four and six edges later. The north band accepts
 no beat for the slice in the eight edges from that of the marker, and the next
 beat therefore arrives at least eight edges after the marker. The marker
-takes a slot at least two edges after the last accepted beat. Under full load
-a hole therefore costs no update slot.
+takes a slot at least two edges after the last accepted beat and at least
+eight edges after the previous marker. Under full load a hole therefore costs
+no update slot.
+
+The slice asks for a hole for one pending entry, the lowest pending when it
+asks. When a beat of that entry's link and block is accepted before the
+marker, the request is withdrawn. No marker is sent for it, ``cell_ready``
+follows the Cell bus rules alone, and the slice asks again for whatever is
+still pending. Every marker is therefore followed by four clear beats, and a
+refresh that races a hole costs no update slot.
 
 Seen at the pins, a hole whose marker enters the north band port register at
 edge m holds ``cell_ready[k]`` low in exactly the eight cycles that end at
@@ -242,9 +253,13 @@ ERROR is answered for:
 * an unmapped address
 * a write to a read-only register (ID and REVISION)
 * any access while the core side is in reset or clearing its table (see the
-  Trapani-RTD specification, section Resets)
+  Trapani-RTD specification, section Resets). An access whose address phase
+  is taken three ``hclk`` cycles or more after the core logic has entered
+  reset, and before the clear ends, is answered with ERROR after one wait
+  state.
 
-Unused bits read 0 and are ignored on writes.
+Unused bits read 0 and are ignored on writes. The slave holds ``hreadyout``
+high whenever no transfer to it is in its data phase.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +282,8 @@ Unused bits read 0 and are ignored on writes.
    * - 0x008
      - REVISION
      - RO
-     - 0x00000101
-     - 15:8 = major release (1), 7:0 = minor release (1) of the behaviour
+     - 0x00000103
+     - 15:8 = major release (1), 7:0 = minor release (3) of the behaviour
        at the ports and registers (section Releases)
    * - 0x020 + 4k
      - THRESHOLD[k], k = 0 to 7
@@ -373,19 +388,24 @@ rely on either.
 Releases
 --------
 
-This document describes releases 1.1 and 1.2, which are the same at the ports
-and registers. Release 1.2 adds spare cells inside both levels for later
-metal-only fixes (Trapani-RTD specification, section Spare cells). They are
-tied off and connected to nothing that software or a port can see, so nothing
-register-visible changed. REVISION gives the release of the behaviour at the
-ports and registers, not of the layout, and it therefore keeps release 1.1's
-value in release 1.2 (0x00000101). Software has no need to tell the two apart.
+This document describes release 1.3. It differs from releases 1.1 and 1.2 at
+the ports in one point of behaviour. In the earlier releases a hole whose
+entry was refreshed before its marker still came and passed unused, with
+``cell_ready`` low for eight cycles and no clear beat. In release 1.3 such a
+request is withdrawn (section Holes). REVISION gives the release of the
+behaviour at the ports and registers, not of the layout, and reads 0x00000103
+in release 1.3 and 0x00000101 in releases 1.1 and 1.2.
+
+Releases 1.1 and 1.2 are the same at the ports and registers. Release 1.2 adds
+spare cells inside both levels for later metal-only fixes (Trapani-RTD
+specification, section Spare cells), which release 1.3 keeps. They are tied
+off and connected to nothing that software or a port can see.
 
 Release 1.0 differs from release 1.1 in two points only. In release 1.0 the
 counters are read-only, so a write to one of them is answered ERROR and clears
 nothing, and address 0x008 is unmapped, so a read of REVISION is answered
-ERROR. All ports, timing and other registers are the same in all three
-releases.
+ERROR. All ports, timing and other registers are the same in releases 1.0 to
+1.2.
 
 A read of 0x008 therefore tells release 1.0 from the later ones, but only
 while the core side is running, because every access is answered ERROR during
@@ -430,6 +450,10 @@ the slice.
    * - ``in_pause``
      - out
      - one-cycle hole request
+   * - ``in_entry[8:0]``
+     - out
+     - the link (8:4) and block (3:0) that the hole request is for, held
+       until the next request
    * - ``out_valid``, ``out_data[75:0]``
      - out
      - record beats, never stalled

@@ -241,7 +241,7 @@ The stations register these signals:
    * - input
      - ``in_valid``, ``in_data``, ``link_usable``, ``threshold``,
        ``aging_tick``, ``core_rst_n``
-     - ``in_credit``, ``in_pause``
+     - ``in_credit``, ``in_pause``, ``in_entry``
    * - output
      - ``out_valid``, ``out_data``
      - ``out_credit``
@@ -276,8 +276,11 @@ slave raises a new request only while its synchronized acknowledge is low,
 and the core side acts only on a request edge that it has seen since its
 reset ended. After its reset the slave also waits a few cycles before its
 first request, so that an acknowledge to a request cut short by the reset has
-arrived and been seen first. A reset of either side can therefore cut a
-transfer short, but it cannot pair an old acknowledge with a new request.
+arrived and been seen first. Because the wait is counted in ``hclk`` cycles,
+it covers that acknowledge only within the clock ratio that the Trapani-RTD
+integration notes give for an AHB reset (section Resets). A reset of either
+side can therefore cut a transfer short, but within that ratio it cannot pair
+an old acknowledge with a new request.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -332,27 +335,41 @@ A hole, as seen at the ports, is specified in the Trapani-RTD interface
 document, section Holes. Inside the block it takes these steps:
 
 #. The slice raises ``in_pause`` for one cycle when an entry is pending, four
-   record slots are free for the clears, and no hole is outstanding. A hole
-   is outstanding from that pulse until the slice has taken its commit
-   decision on the marker, one edge after it captures the marker. Ending it
-   when the marker is captured would let the still-set pending bit raise a
-   second, useless hole.
-#. ``in_pause`` passes the input station to the north band, which places the
-   marker in its port register in the first slot that the interface allows.
-   Its hole control registers the request first. With no beat in the way,
-   the marker therefore enters the port register two edges after the station
-   has passed the request on.
+   record slots are free for the clears, and no hole is outstanding. With the
+   pulse it latches the lowest pending entry that the encoder holds, the
+   candidate, and drives it on ``in_entry`` until its next request. A hole is
+   outstanding from that pulse until the slice commits on the marker, one edge
+   after it captures the marker, or until the candidate's pending bit clears
+   before the marker. Ending it when the marker is captured would let the
+   still-set pending bit raise a second, useless hole.
+#. ``in_pause`` and ``in_entry`` pass the input station to the north band,
+   which places the marker in its port register in the first slot that the
+   interface allows. Its hole control registers the request first. With no
+   beat in the way, the marker therefore enters the port register two edges
+   after the station has passed the request on.
+#. A beat of the candidate's link and block that the north band accepts
+   before the marker would refresh the entry, and the marker would then find
+   nothing to clear. The north band therefore withdraws the request when its
+   port register holds such a beat, or when one of the five port register
+   cycles before the request arrived held one. Those five cover the beats that
+   the pending bits had not yet seen when the slice latched the candidate. A
+   withdrawn request places no marker and leaves ``cell_ready`` to the Cell bus
+   rules. The same beat clears the candidate's pending bit in the slice, which
+   ends its hole there too, and the slice asks again for whatever is still
+   pending.
 #. The marker reaches the port register of the slice at P_m like a beat. At
-   the next edge the slice decides. If the entry that the encoder holds is
-   still pending, the sequence is committed and takes four from
-   ``free_records``. If the entry is no longer pending, a beat refreshed it in
-   the meantime and the hole passes unused.
+   the next edge the slice commits the candidate, which is still pending
+   because no beat of it came before the marker, and the sequence takes four
+   from ``free_records``. Every marker therefore carries four clears, and a
+   refresh that races a hole costs no update slot.
 
 A tick registered in the north band at edge t acts on the counters at t+3,
 in the same way as a beat accepted at t. A block that expires with it is
 registered by the encoder at t+4, ``in_pause`` rises at t+5 and the station
 passes it at t+6. With no other entry pending and no beat in the way, the
-marker is in the port register of the north band at t+8.
+marker is in the port register of the north band at t+8. A beat of that
+block accepted from t+1 until the marker withdraws the request. One accepted
+at t or earlier acts no later than the tick, so the block does not expire.
 
 The two-edge gap before the marker keeps the record of the first clear apart
 from the record of the previous beat, and the eight edges after it make room
@@ -377,10 +394,6 @@ takes the next beat's slot:
      - next beat
      - 25
 
-A marker can also carry an entry other than the one that asked for its hole,
-because the commit takes whatever the encoder holds at the decision. The third
-tick of that entry can then be as late as two edges before the marker.
-
 The four reserved records are not granted, and a hole is requested only while
 they are free (step 1). The clears can therefore always run, even with
 ``rec_ready`` low and all granted credits in use, and they do not wait for
@@ -390,16 +403,30 @@ credit until its four records have come back.
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` each pass a three-stage ``rtd_reset_sync`` at
-the west end of the north band. A pulse of any length clears the chain and
-therefore lasts at least three edges at its output. All other logic uses
-synchronous resets, because ASAP7's scan flops have no asynchronous reset.
+``core_rst_n`` and ``hresetn`` each pass an ``rtd_reset_sync`` at the west
+end of the north band. Its chain of flops is cleared at once by the pin, and
+a plain register takes the last of them. The chain of ``core_rst_n`` has three
+flops and that of ``hresetn`` two, so a pulse of any length lasts at least three
+and two edges at the output register. All other logic uses synchronous resets,
+because ASAP7's scan flops have no asynchronous reset.
 
-The synchronized core reset runs through a north band register, the input
-station and one slice port register before it reaches the logic of the slice.
-The core logic of the spine takes it through a local pipeline of the same
-three registers. All core flops therefore enter and leave reset on the same
-edge.
+The chain's clear falls at any time after the pin, and a register far from it
+could take the fall an edge apart from a near one. The output register is
+therefore the only register that the chain reaches. The AHB slave's request is
+the one exception, described below. The check of reset loads holds the
+synthesized and final netlists to this.
+
+The core reset's output register feeds the input station and one slice port
+register before the reset reaches the logic of the slice. The core logic of
+the spine takes it through a local pipeline of the same two registers. All
+core flops therefore enter and leave reset on the same edge, two edges after
+the output register takes the pin's fall.
+
+The AHB slave's registers take the reset from its output register directly.
+The slave's request also drops while the chain is cleared, because an
+``hclk`` that starts during a reset gives one edge from the power-up state
+before the output register is cleared. A request dropped an edge early is a
+request cut short by the reset, which the handshake already allows.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +658,8 @@ between its pins and its registers, which stand in the band beside the pins.
        ``threshold``, ``aging_tick``, ``core_rst_n`` in
      - 282 ps
      - 5.0 ns
-   * - ``in_credit``, ``in_pause``, ``out_valid``, ``out_data`` out
+   * - ``in_credit``, ``in_pause``, ``in_entry``, ``out_valid``, ``out_data``
+       out
      - 282 ps
      - 5.0 ns
    * - ``scan_in``, ``scan_out``
@@ -803,17 +831,17 @@ stations, where all downward buses still run together.
      - 8 x 5 = 40
    * - aging ticks
      - 8
-   * - ``in_credit`` and ``in_pause``, upward
-     - 16
+   * - ``in_credit``, ``in_pause`` and ``in_entry``, upward
+     - 8 x 11 = 88
    * - core reset, one for each slice
      - 8
    * - total
-     - 880 (952 at ``LINKS`` = 32)
+     - 952 (1,024 at ``LINKS`` = 32)
 
 The buses run on M5 and M7, whose pitches are 0.048 and 0.064 um. At a 0.5
 adjustment they give 10.4 + 7.8 = 18.2 tracks per micron, and the cut
-therefore needs at least 880 / 18.2 = 48 um. We make the spine 60 um wide,
-1,094 tracks, so that the cut uses 80% of them (87% at ``LINKS`` = 32) and the
+therefore needs at least 952 / 18.2 = 52 um. We make the spine 60 um wide,
+1,094 tracks, so that the cut uses 87% of them (94% at ``LINKS`` = 32) and the
 rest serves the M5 power straps and the stations' pin access. The spine is
 sized before any bus is routed over a slice.
 
