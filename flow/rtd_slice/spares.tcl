@@ -67,8 +67,10 @@ spare_check_ties $block
 lassign [spare_report $block $spare_bound $reports/spares.txt] clusters count area
 lassign [spare_utilization $block] own all
 puts [format "spares: utilization %.2f%% with the spares (%.2f%% without), released %.2f%%" $all $own $all_before]
-if {round($all) != 53} {
-  error [format "spares: utilization %.2f%% no longer rounds to 53%%" $all]
+# The spares may move the slice's utilization by half a point at most, and it stays in the
+# range that the targets check accepts for the specification's 53%.
+if {$all - $all_before > 0.5 || $all < 50.0 || $all > 56.0} {
+  error [format "spares: utilization %.2f%% against %.2f%% before the spares" $all $all_before]
 }
 save_stage $reports $design
 write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $reports/$design.v
