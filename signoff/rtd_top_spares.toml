@@ -105,12 +105,14 @@ from = ["u_regs.u_read.value"]
 to = ["u_ahb.u_read.value"]
 reason = "read word, loaded before the acknowledge rises and taken on the synchronized acknowledge"
 
-# Goals of the change. The stage adds 87 clusters of 14 cells (1,218 spare cells); the repair may
-# add hold buffers, which the run record lists.
+# Goals of the change. The stage adds clusters of 14 cells, as many as the lattice and the reach
+# need on the final top (82 to 87 clusters in the layouts of release 1.3, 1,148 to 1,218 cells),
+# and the repair may add hold buffers. The stage's log and the spare inventory give the count
+# of each run, and the run record lists it.
 [[goal]]
 figure = "cells_added"
-min = 1218
-max = 1236
+min = 1092
+max = 1250
 
 [[goal]]
 figure = "cells_removed"

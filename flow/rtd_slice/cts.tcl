@@ -53,12 +53,15 @@ proc sram_lead {inst} {
   expr {[get_property $bank arrival_max_rise] - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}
 }
 
+# The outermost rows hang on rails fed from one side only, and a large clock buffer there read
+# 1.3% of VSS drop at sign-off, so the buffer stays four rows inside the core.
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $sram_clocks {
   if {[sram_lead $inst] <= 60} continue
   lassign [[[$inst findITerm clk] getBBox] ll] x y
+  set y [expr {min(max(double($y) / $dbu, 4 * $row_height), $core_height - 4 * $row_height)}]
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {double($x) / $dbu}] $y] \
     -buffer_name sram_clock_delay -net_name sram_clock_delay]
   set best ""
   foreach cell {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
