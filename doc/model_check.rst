@@ -6,10 +6,10 @@ the hole and credit protocol between the spine and a slice, and the slice's
 update pipeline with its single-port SRAM, forwarding and aging clears. Both
 models advance one ``core_clk`` edge per rule. Each register of the plan is a
 state variable, and each station is a fixed delay. Whatever the environment
-may do in a cycle (offer a beat, lower ``rec_ready``, let an aging tick
-arrive) is a nondeterministic choice of that rule. The models are checked with
-rumur, and their findings are now part of the specification and the
-testbench.
+may do in a cycle (offer a beat, lower ``rec_ready``, let an entry expire) is
+a nondeterministic choice of that rule. The models are checked with rumur.
+Their findings are part of the specification, and their counterexamples are
+tests of the testbench.
 
 Running the models
 ------------------
@@ -23,7 +23,10 @@ below and fails unless every one of them ends in an error trace. Logs and
 traces stay in ``build/formal/``. The models run outside CI and need the
 Debian package ``rumur``.
 
-.. list-table:: Results of ``make -C formal model`` with rumur 2025.02.02
+The figures below come from ``make -C formal model`` with rumur 2025.02.02
+and ``THREADS=4``. Two runs of the message model took 99 s and 114 s.
+
+.. list-table::
    :header-rows: 1
 
    * - model
@@ -32,15 +35,16 @@ Debian package ``rumur``.
      - rules fired
      - time
    * - ``rtd_messages``
-     - one slice, 12 record slots, 24-beat record FIFO
-     - 2,582,736
-     - 24,428,448
-     - 82 to 89 s
+     - one slice, 12 record slots, 24-beat record FIFO, two entries of
+       which one expires
+     - 4,959,068
+     - 28,309,836
+     - 99 to 114 s
    * - ``rtd_pipeline``
      - two links in one macro, four groups, 1-bit lanes
-     - 436,282
-     - 2,627,060
-     - 5 to 6 s
+     - 232,090
+     - 1,798,644
+     - 3 to 4 s
 
 Message model
 -------------
@@ -48,22 +52,42 @@ Message model
 ``formal/rtd_messages.m`` holds one slice with its north band share, input
 station, slice, output station and south band share. The north band keeps
 its credit counter, the registered ``cell_ready``, the pacing rule (no accept
-at the edge after an accept), the hole request and the marker with its
-eight-edge window. The slice keeps ``free_records``, the grant register, the
-four reserved record slots, ``in_pause``, the outstanding hole, the commit at
-the marker and the four clear slots, and puts each record on its output
-register five and six edges after its port slot. The south band has the
-24-beat record FIFO falling through into the ``rec_data`` register and the
-``out_credit`` register. Cell beats may be offered, not offered, or offered
-with a link field of ``LINKS`` or more in any cycle, and ``rec_ready`` is free
-in every cycle.
+at the edge after an accept), the hole request with ``marker_due`` and the
+eight-edge hole, its port register and the five port registers before it.
+The input station carries ``in_pause`` and ``in_entry``. The slice keeps
+``free_records``, the grant register, the four reserved record slots, the
+pending bits, the registered priority encoder, ``in_pause``, the candidate,
+the outstanding hole, the commit at the marker and the four clear slots, and
+puts each record on its output register five and six edges after its port
+slot. The south band has the 24-beat record FIFO falling through into the
+``rec_data`` register and the ``out_credit`` register.
+
+Cell beats may be offered, not offered, or offered with a link field of
+``LINKS`` or more in any cycle. A beat names one of two entries (a link and
+block). The first entry may expire at any edge, also at the edge of its own
+commit, where it stands for another entry that expires then. The second
+entry stands for every entry whose beats must not withdraw the hole. ``rec_ready`` is
+free in every cycle.
+
+A hole runs as follows in the model. With an entry pending and four record
+slots free, the slice registers ``in_pause`` at edge R together with the
+lowest pending entry as its candidate, which it drives on ``in_entry``. The
+station passes both at R+1, and the north band acts on them in the cycle
+ending R+2. It compares the candidate with its port register and the five
+port registers before it, which together hold the beats accepted from R-4 to
+R+1. While it still wants the hole, it also compares the beat in its
+port register in every later cycle. A match withdraws the request, so no
+marker is sent and ``cell_ready`` follows the cell bus rules alone. The slice
+closes its outstanding hole when the candidate's pending bit is clear before
+the marker. At the marker it commits the candidate, gated by its pending bit
+as a second guard that the RTL leaves out.
 
 Every message that its receiver does not expect is an error: ``in_credit``
 beyond the granted credits, ``out_credit`` with every slot free, a second
-``in_pause`` while a request waits, a marker without a request, a beat inside
-a hole or one edge after an update, a marker or beat on a clear slot, two
-record beats for one output register, and an overflow of the record FIFO. The
-model also checks these properties:
+``in_pause`` while a request waits in the north band, a beat inside a hole or
+one edge after an update, a marker or beat on a clear slot, two record beats
+for one output register, and an overflow of the record FIFO. The model also
+checks these properties:
 
 * The record slots held by the slice, the north band, the pipeline, the FIFO
   and the credit registers always add up to 12, and the north band never
@@ -72,22 +96,31 @@ model also checks these properties:
   Each update carries a tag modulo 2, which shows a swap or a single loss.
 * While ``rec_ready`` has never been low, no record beat waits in the FIFO,
   and each record leaves 11 edges after its beat was accepted.
+* Every marker commits a clear. A marker whose candidate is no longer pending
+  would leave its hole unused.
+* The north band and the slice agree on every withdrawal. No marker reaches a
+  slice that has no outstanding hole, the north band never wants a hole that
+  the slice closed two edges before, and an outstanding hole is committed or
+  withdrawn at the latest on the 7th edge after ``in_pause``. The bound is
+  tight.
 * With ``rec_ready`` high throughout, a pending entry is committed or
   refreshed at the latest on the 24th edge after it was set, and a beat that
   stays offered is accepted at the latest on the 23rd edge. Both bounds are
   tight (one less fails).
-* With beats offered and ``rec_ready`` high for 7 edges and no record
-  backlog, every second port slot of the slice holds an update, holes
-  included. Six edges are not enough.
+* With beats offered and ``rec_ready`` high for 6 edges and no record
+  backlog, every second port slot of the slice holds an update, with holes
+  committed or withdrawn in between. Five edges are not enough.
 * ``in_pause`` rises no sooner than 7 edges after a commit (8 fails). The
   pipeline model relies on this.
 
-Cover properties show that the FIFO fills to exactly 24 beats, that holes are
-committed and pass unused, that a pending entry waits for its reserve and that
-the north band runs out of credits. The full FIFO means that its depth has no
-slack. The built-in liveness property of rumur (from every state some good
-state is reachable) was tried first. It is weaker than the bounds above and
-made the run eight times longer, and the bounds replaced it.
+Cover properties show that the FIFO fills to exactly 24 beats, that clear
+sequences are committed, that the north band withdraws a hole for a beat
+accepted before the request reached it (also for the oldest of the five
+registers) and for a beat accepted while it wanted the hole, that the slice
+withdraws its hole, that a pending entry waits for its reserve and that the
+north band runs out of credits. The full FIFO means that its depth has no
+slack. The bounds are used instead of the built-in liveness property of rumur
+(from every state some good state is reachable), which is weaker.
 
 Pipeline model
 --------------
@@ -95,19 +128,22 @@ Pipeline model
 ``formal/rtd_pipeline.m`` holds the slice pipeline edge by edge: the port
 register with its aging tick, the one-entry skid, the read stage, the bank
 register, the merge and write-back, the SRAM table, the refresh-miss counters
-and pending bits, the registered priority encoder, ``in_pause``, the clear
-sequencer and the hole window. It has only the stall and the bypass that the
-plan states. An update reads one edge late when an update read two edges
-before, and the bank register takes the merged word of the update that read
-one edge before when both name the same group.
+and pending bits, the registered priority encoder, ``in_pause`` with its
+candidate, the clear sequencer and the hole window. It has only the stall and
+the bypass that the plan states. An update reads one edge late when an update
+read two edges before, and the bank register takes the merged word of the
+update that read one edge before when both name the same group.
 
 The north band is reduced to its timing at the slice port. Beats arrive at
 most one every two edges and at least eight edges after a marker. After
-``in_pause`` at edge X, beats can still reach the port up to X+4, and the
-marker arrives at X+5, or at X+6 when a beat arrived at X+4. Ticks can
-arrive at any edge. Whether the four reserved record slots are free is a
-free choice, but never sooner than 7 edges after a commit, which the message
-model proves.
+``in_pause`` at edge R, beats can still reach the port up to R+4, and the
+marker arrives at R+5, or at R+6 when a beat arrived at R+4. A beat of the
+candidate that reaches the port from R-2 to R+4 withdraws the request. These
+are the beats that the north band accepts from R-4 to R+2. The reduced north
+band then sends no marker, and later beats follow the pacing rule alone.
+Ticks can arrive at any edge. Whether the four reserved record slots are free
+is a free choice, but never sooner than 7 edges after a commit, which the
+message model proves.
 
 A reference table applies each update, clear beats included, in the order
 in which the update took its port slot. Each update carries the row that the
@@ -124,34 +160,54 @@ reference gave it. The model checks these properties:
 * A block is not cleared twice without a beat between, and a block that had
   no beat since reset is not cleared (R3).
 * A pending entry always has an expired counter.
+* Every marker finds its candidate pending, and no marker arrives without an
+  outstanding hole.
+* The slice raises no ``in_pause`` while the north band still holds a
+  request, and an outstanding hole is committed or withdrawn at the latest on
+  the 7th edge after ``in_pause`` (tight).
 
 Cover properties show forwarding between two links in one group, from a beat
 into the first clear beat, from the last clear beat into a beat, an update in
-the skid, a refresh racing a requested hole, an unused hole, and a beat and a
-tick on the same entry at the edge it would expire.
+the skid, a refresh racing a requested hole, a withdrawal by the north band
+and one by the slice, a marker that commits its candidate while the encoder
+already selects the other link, and a beat and a tick on the same entry at
+the edge it would expire.
 
 Decisions made while writing the models
 ---------------------------------------
 
-These rules were not fixed by the plan and are now part of the
-specification.
+The plan leaves these rules open. They are part of the specification.
 
-* The north band registers ``in_pause`` from its station one edge after the
-  station and places the marker from the next edge, at least two edges after
-  its last accepted beat. The marker therefore reaches the slice port five or
-  six edges after ``in_pause``.
+* The north band acts on ``in_pause`` in the cycle after the station has
+  registered it. Unless it accepts a beat at the edge that ends that cycle,
+  it sets ``marker_due`` there, and the marker enters its port register one
+  edge later, at least two edges after the last accepted beat. The marker
+  therefore reaches the slice port five or six edges after ``in_pause``.
+* The slice latches the candidate when it raises ``in_pause`` and keeps it
+  until its next request. The marker commits that entry, whatever the
+  encoder selects by then.
+* The request leaves the slice with the encoder result of edge R-1, which has
+  seen the beats accepted up to R-5 (a beat accepted at edge a acts on the
+  counters at a+3 and reaches the encoder at a+4). The north band therefore
+  compares the candidate with its port register and the five registers
+  before it when the request arrives, and with its port register alone after
+  that.
+* The slice closes its hole when the candidate's pending bit is clear before
+  the marker. Every beat that the north band matches clears that bit, and the
+  north band sees every beat that can clear it before the marker, so the two
+  sides always drop the same hole. The slice's next request reaches the north
+  band at least two edges after the north band has dropped the previous one.
 * The commit is decided one edge after the marker is captured, with the
-  pending bit as it stands then. The first clear beat still counts from the
-  marker's slot.
+  candidate's pending bit as it stands then. The first clear beat still
+  counts from the marker's slot.
 * A hole stays outstanding until that commit decision, not until the marker
   is captured (see the first finding below).
 * The slice grants a credit when, after any commit has taken its four slots,
   more than four free slots are available. Exactly eight credits then
   circulate (see the second finding).
 * A beat with a link field of ``LINKS`` or more counts as an accepted beat
-  for pacing and for the marker's distance, and takes no credit.
-* The encoder result is registered and recomputed at every edge. The commit
-  uses that result and checks its pending bit again.
+  for pacing and for the marker's distance, takes no credit and withdraws no
+  hole.
 * Beats and ticks act on the counters one edge after the port register
   captures them. A beat and a tick at the same edge both act, and the entry
   that the beat names restarts at zero.
@@ -160,49 +216,87 @@ What the models leave out
 -------------------------
 
 The message model has one slice, because slices share no protocol state and
-equal latency makes the order across slices follow. Pending entries appear
-at any edge instead of from the aging timer, so the timer's gating by held
-credits (R9) is not checked. It starts after the table clear, so resets are
-not modelled, and it carries no beat data.
+equal latency makes the order across slices follow. It starts after the
+table clear, so resets are not modelled, and it carries no beat data.
+
+Ticks are left out of the message model. An entry may expire at any edge
+except the edge after a beat has acted on it, where its counter would need
+three more ticks. The withdrawal relies on that one edge alone. The timer's
+gating by held credits (R9) is therefore not checked.
+
+Only one of the two entries of the message model expires. The same model
+with both entries expiring (``EXPIRING`` set to 2) passed every check once,
+but took 469 s and 15,888,839 states with four threads, past the limit. Two
+pending entries, the candidate held while the encoder selects another entry,
+and a new request right after a withdrawal are therefore left to the pipeline
+model, which has two links with their counters and encoder.
 
 The pipeline model has one macro with two links, 1-bit lanes and one block
 of four groups. Beats name only the first and the last group of the block,
 the two that meet a clear beat of their own group on adjacent reads. The
 middle groups are only written by clear beats, which never read next to an
-update of their own group. This cut was made because the same model with
-beats to all four groups took 493 s and 22,771,754 states. The count, the
-threshold compare and the ``link_usable`` mask are left out, since the flags
-are a function of the merged row that is checked. The output buffer, a
-second macro, resets in mid-traffic and configuration changes are left out
-as well. The testbench covers all of these.
+update of their own group. The same model with beats to all four groups took
+294 s and 12,133,930 states, too close to the limit. The count, the threshold
+compare and the ``link_usable`` mask are left out, since the flags are a
+function of the merged row that is checked. Its north band withdraws at
+the slice port edge of the matching beat, or at ``in_pause`` for an earlier
+one, rather than at its own edge, which the message model checks. The output
+buffer, a second macro, resets in mid-traffic and configuration changes are
+left out as well. The testbench covers all of these.
 
 Findings
 --------
 
-Two rules as first worded failed in the message model.
+Two other wordings of the hole and credit rules fail in the message model.
 
-The first said that a hole is outstanding until its marker reaches the slice
-port. At the commit edge the slice still saw its pending bit and its reserve
-as they were before the commit, and raised a second ``in_pause``. In the
-trace, an entry becomes pending at edge 1, ``in_pause`` rises at 2, the marker is
-captured by the slice at 7 and committed at 8, where a second ``in_pause``
-rises. Its marker reaches the slice at 13, the slot of the fourth clear beat.
-This happens after every committed hole. The hole now stays outstanding until
-the commit decision (variant 2 of the message model keeps the old rule).
+The first says that a hole is outstanding until its marker reaches the slice
+port. At the commit edge the slice still sees its entry pending in the
+encoder and raises a second ``in_pause`` for the entry it is committing. In the
+trace, an entry becomes pending at edge 2, ``in_pause`` rises at 4, the
+marker is in the north band's port register at 7, the slice captures it at 9
+and commits at 10, where a second ``in_pause`` rises. The slice withdraws
+that request at 11, because the commit has cleared the pending bit, but the
+north band sees no refresh and still holds it at 13, waiting for the first
+hole to end. Its marker would reach a slice with no hole. This happens after
+every committed hole, so the hole stays outstanding until the commit decision
+(variant 2 of the message model has the other wording).
 
-The second said that the slice grants while more than four slots would remain
+The second says that the slice grants while more than four slots would remain
 after the grant. Then only seven credits circulate in the 16-edge credit loop
-and a sustained burst loses an update slot, as variant 3 shows. The slice now
+and a sustained burst loses an update slot, as variant 3 shows. The slice
 grants while more than four slots are available before the grant.
 
-Writing the pipeline model showed that the pipeline needs the reserve rule.
-With ``in_pause`` allowed at any edge, the registered encoder still showed the
-entry just committed, ``in_pause`` rose one edge after the commit, and the
-next marker arrived one slot after the fourth clear beat. The two updates in
-adjacent slots met in the skid (variant 5). In the design the four reserved
-slots return at the earliest 7 edges after the commit, which the message
-model proves, so the next marker reaches the slice at least 13 edges after
-the commit.
+A refresh accepted between the expiry and the marker would leave the marker
+with nothing pending, and the hole would cost four update slots under full
+load. The withdrawal removes these holes, and both ends of its compare
+window are needed. Without the five earlier port registers (variant 4 of the
+message model), a beat of the candidate accepted at the edge of ``in_pause``
+(edge 4 in the trace) clears the pending bit at 7, the slice closes its hole
+at 8 and the marker reaches the slice at 9. With a window that starts one
+edge late (variant 2 of the pipeline model), the north band misses a beat
+that reaches the slice port two edges before ``in_pause``. The slice
+withdraws the hole at the next edge and asks at once for the other pending
+link, while the north band still holds the first request. A slice that keeps
+its hole after the north band has withdrawn it waits for a marker that never
+comes (variant 5 of the message model).
+
+With the withdrawal, the pending bit that gates the commit is always set at
+the marker. The pipeline model without that gate passes with the same
+232,090 states, so a variant that commits without checking the pending bit
+cannot fail. Pipeline variant 2 therefore shortens the north band's compare
+window instead. The RTL commits without the gate, which kept the 384-entry
+pending multiplexer off the slice's commit path, and its assertion
+``marker_finds_candidate`` checks in simulation that the candidate is pending
+at every marker.
+
+The pipeline needs the reserve rule.
+With ``in_pause`` allowed at any edge, the registered encoder still shows the
+entry just committed, and ``in_pause`` rises for it one edge after the
+commit. The slice withdraws that request at once, since the pending bit has
+cleared, and asks for the other link while the north band still holds the
+first request (variant 5 of the pipeline model). In the design the four
+reserved slots return at the earliest 7 edges after the commit, which the
+message model proves.
 
 The model checks the latency of 11 edges only while ``rec_ready`` has never
 been low, and that is also the only case in which it holds for every record.
@@ -231,20 +325,28 @@ Each variant is one value of the ``MUTANT`` constant, which
    * - ``rtd_messages``
      - 2
      - the hole ends when the marker is captured
-     - marker and clear beat in one slot
+     - north band keeps a hole that the slice has withdrawn
    * - ``rtd_messages``
      - 3
      - grants stop with five slots free
      - update slot lost under sustained load
+   * - ``rtd_messages``
+     - 4
+     - the north band leaves out its five earlier port registers
+     - marker reaches the slice with no outstanding hole
+   * - ``rtd_messages``
+     - 5
+     - the slice keeps its hole after the candidate is refreshed
+     - hole neither committed nor withdrawn within 7 edges
    * - ``rtd_pipeline``
      - 1
      - no forwarding
      - merged row differs from the in-order row
    * - ``rtd_pipeline``
      - 2
-     - the entry is latched at ``in_pause`` and committed without checking
-       its pending bit
-     - clear committed after a refresh of its block
+     - the north band misses a beat of the candidate that reaches the slice
+       port two edges before ``in_pause``
+     - ``in_pause`` while a hole request waits
    * - ``rtd_pipeline``
      - 3
      - ticks advance a cleared counter
@@ -256,12 +358,15 @@ Each variant is one value of the ``MUTANT`` constant, which
    * - ``rtd_pipeline``
      - 5
      - ``in_pause`` may follow a commit at once
-     - port update while the skid is full
+     - ``in_pause`` while a hole request waits
 
 Bench tests from the counterexamples
 ------------------------------------
 
-Each counterexample above is a test of the top-level testbench. Edges E0 and
+Each counterexample above is a scenario for the top-level testbench. The
+runs ``aging_race`` and ``hole_race`` race refreshes against holes at every
+offset of the window, but no run of its own holds the scenario "refresh with a
+second entry pending" yet. Edges E0 and
 P are those of the Trapani-RTD specification, section Slice pipeline, and the
 record of a clear beat is counted from its port slot as in its section Record
 offset.
@@ -311,14 +416,22 @@ offset.
      - Link l's lanes are zero in groups 4b to 4b+3, and the lanes of the
        beats before and after the hole are intact.
    * - refresh racing a hole
-     - Link l, block b of slice k expires. A beat of link l in block b is
-       accepted at each of E0 = X-2 to X+2 in turn, where X is the edge of
-       slice k's ``in_pause``. A further run accepts it at the marker's edge
-       plus 8.
-     - Before the marker, the hole passes unused, no record has bit 75 and
-       the table holds the beat. After the hole, the four clear records come
-       first, then the beat's record, and the table holds the beat in its
-       group and zeros in the other three.
+     - Link l, block b of slice k expires, and X is the edge at which slice
+       k raises ``in_pause`` for it in a run without the refresh. A beat of
+       link l in block b is accepted at each of E0 = X-5 to X+2 in turn. A
+       further run accepts it at the marker's edge plus 8.
+     - At X-5 no hole is requested. From X-4 to X+2 the hole is withdrawn:
+       no marker, ``cell_ready`` follows the cell bus rules alone, no record
+       has bit 75 and the table holds the beat. After the hole, the four
+       clear records come first, then the beat's record, and the table holds
+       the beat in its group and zeros in the other three.
+   * - refresh with a second entry pending
+     - Link 0 and link 1, block b of slice k expire on one tick, and a beat
+       of link 0 in block b is accepted at E0 = X-4, where X is the edge of
+       the first ``in_pause``.
+     - The first hole is withdrawn without a marker. The next marker commits
+       link 1 only: four clear records of link 1, none of link 0, and the
+       table keeps link 0's beat.
    * - silent block
      - One beat for link l, block b, then no beat of that block for ten aging
        periods. In a second run, no cells at all for ten periods after reset.

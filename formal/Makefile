@@ -6,7 +6,7 @@ TIME_LIMIT ?= 300
 export THREADS TIME_LIMIT
 
 MODELS := rtd_messages rtd_pipeline
-MESSAGES_MUTANTS := 1 2 3
+MESSAGES_MUTANTS := 1 2 3 4 5
 PIPELINE_MUTANTS := 1 2 3 4 5
 
 .PHONY: model model-mutant clean

@@ -8,16 +8,20 @@ const
   HOLE_EDGES: 8;
 
   -- north band timing seen from the slice port: beats reach the port up to
-  -- four edges after in_pause, the marker five or six edges after it
+  -- four edges after in_pause, the marker five or six edges after it, and a
+  -- beat of the candidate from two edges before in_pause on withdraws the hole
   LAST_BEAT_AGE: 4;
   MARKER_AGE: 5;
+
+  -- longest outstanding hole, in edges after in_pause
+  HOLE_BOUND: 6;
 
   -- earliest in_pause after a commit, in edges, as the message model proves
   PAUSE_AFTER_COMMIT: 7;
 
-  -- 0 is the design; 1 drops the forwarding; 2 latches the entry at in_pause
-  -- and commits it without checking its pending bit; 3 lets ticks advance
-  -- a cleared counter; 4 starts every counter at zero after reset; 5 lets
+  -- 0 is the design; 1 drops the forwarding; 2 leaves the beat two edges
+  -- before in_pause out of the north band's compare; 3 lets ticks advance a
+  -- cleared counter; 4 starts every counter at zero after reset; 5 lets
   -- in_pause follow a commit at once
   MUTANT: 0;
 
@@ -33,6 +37,11 @@ type
     group: Group;
     data: boolean;
     golden: Row;
+  end;
+
+  Beat: record
+    valid: boolean;
+    link: Link;
   end;
 
   State: record
@@ -52,7 +61,7 @@ type
     pending: array[Link] of boolean;
     select_valid: boolean;
     select_link: Link;
-    hole_link: Link;
+    candidate: Link;
     pause: boolean;
     outstanding: boolean;
     window: 0..HOLE_EDGES-1;
@@ -61,8 +70,14 @@ type
     clear_gap: 0..1;
     since_commit: 0..PAUSE_AFTER_COMMIT;
 
-    -- north band, edges since in_pause while the marker is due
+    -- north band: edges since in_pause while the marker is due, its copy of
+    -- the candidate, and the port register's beat one edge before
     hole_age: 0..MARKER_AGE+1;
+    band_link: Link;
+    previous: Beat;
+
+    -- edges since in_pause while the hole is outstanding
+    open_age: 0..HOLE_BOUND;
 
     -- in-order reference and aging history
     reference: array[Group] of Row;
@@ -115,6 +130,8 @@ begin
   s.clear_gap := 0;
   s.since_commit := PAUSE_AFTER_COMMIT;
   s.hole_age := 0;
+  s.previous.valid := false;
+  s.open_age := 0;
 end;
 
 -- arrival: 0 nothing, 1 a beat of link, group and data, 2 the hole marker.
@@ -142,8 +159,10 @@ var
   inject: boolean;
   write: boolean;
   merged: Row;
-  candidate: Update;
+  issue: Update;
   clear_index: 0..CLEAR_BEATS-1;
+  withdrawn: boolean;
+  refresh: boolean;
 begin
   n := s;
   group := edge * (GROUPS - 1);
@@ -163,16 +182,17 @@ begin
   end;
 
   -- commit decision, one edge after the marker is captured
-  clear_update(candidate);
+  clear_update(issue);
   commit := false;
-  if MUTANT = 2 then
-    if s.port.kind = U_MARKER then
-      commit := true;
-      victim := s.hole_link;
+  if s.port.kind = U_MARKER then
+    if !s.outstanding then
+      error "marker without a hole request";
     end;
-  elsif s.port.kind = U_MARKER & s.select_valid then
-    victim := s.select_link;
-    commit := s.pending[victim];
+    victim := s.candidate;
+    if !s.pending[victim] then
+      error "hole passes unused";
+    end;
+    commit := s.outstanding & s.pending[victim];
   end;
   if commit then
     if s.fresh[victim] then
@@ -184,11 +204,11 @@ begin
     n.pending[victim] := false;
     n.cleared[victim] := true;
     n.reference[0][victim] := false;
-    candidate.kind := U_CLEAR;
-    candidate.link := victim;
-    candidate.group := 0;
-    candidate.data := false;
-    candidate.golden := n.reference[0];
+    issue.kind := U_CLEAR;
+    issue.link := victim;
+    issue.group := 0;
+    issue.data := false;
+    issue.golden := n.reference[0];
     n.clear_link := victim;
     n.clears_left := CLEAR_BEATS - 1;
     n.clear_gap := 0;
@@ -230,23 +250,23 @@ begin
 
   -- issue: no read at the edge of a write
   if s.port.kind = U_BEAT | s.port.kind = U_CLEAR then
-    candidate := s.port;
+    issue := s.port;
   end;
   clear_update(n.read);
   clear_update(n.skid);
   if s.skid.kind != U_NONE then
-    if candidate.kind != U_NONE then
+    if issue.kind != U_NONE then
       error "port update while the skid is full";
     end;
     if write then
       error "update reads more than one edge late";
     end;
     n.read := s.skid;
-  elsif candidate.kind != U_NONE then
+  elsif issue.kind != U_NONE then
     if write then
-      n.skid := candidate;
+      n.skid := issue;
     else
-      n.read := candidate;
+      n.read := issue;
     end;
   end;
 
@@ -308,18 +328,63 @@ begin
     n.since_commit := s.since_commit + 1;
   end;
 
-  -- hole request and the north band's answer
+  -- hole request, candidate and withdrawal
+  withdrawn := s.outstanding & s.port.kind != U_MARKER & !s.pending[s.candidate];
   n.pause := s.select_valid & reserve & !s.outstanding;
-  n.outstanding := n.pause | (s.outstanding & s.port.kind != U_MARKER);
-  if MUTANT = 2 & n.pause then
-    n.hole_link := s.select_link;
+  n.outstanding := n.pause | (s.outstanding & s.port.kind != U_MARKER & !withdrawn);
+  if n.pause then
+    n.candidate := s.select_link;
+  elsif !n.outstanding then
+    undefine n.candidate;
+  end;
+
+  if n.pause then
+    n.open_age := 0;
+  elsif n.outstanding then
+    if s.open_age = HOLE_BOUND then
+      error "hole neither committed nor withdrawn within HOLE_BOUND edges";
+    end;
+    n.open_age := s.open_age + 1;
+  else
+    n.open_age := 0;
+  end;
+
+  -- north band answer: a marker, or a withdrawal when a beat of the
+  -- candidate reaches the port from two edges before in_pause on
+  if n.pause & s.hole_age > 0 then
+    error "in_pause while a hole request waits";
   end;
   if n.pause then
-    n.hole_age := 1;
+    refresh := s.port.kind = U_BEAT & s.port.link = s.select_link
+             | arrival = 1 & link = s.select_link;
+    if MUTANT != 2 then
+      refresh := refresh | s.previous.valid & s.previous.link = s.select_link;
+    end;
+    if refresh then
+      n.hole_age := 0;
+    else
+      n.hole_age := 1;
+      n.band_link := s.select_link;
+    end;
   elsif arrival = 2 then
     n.hole_age := 0;
   elsif s.hole_age > 0 then
-    n.hole_age := s.hole_age + 1;
+    if arrival = 1 & link = s.band_link then
+      n.hole_age := 0;
+    else
+      n.hole_age := s.hole_age + 1;
+    end;
+  end;
+  if n.hole_age = 0 then
+    undefine n.band_link;
+  end;
+
+  -- The earlier beat is read only by a request at the next edge.
+  undefine n.previous;
+  n.previous.valid := false;
+  if s.port.kind = U_BEAT & n.select_valid & !n.outstanding then
+    n.previous.valid := true;
+    n.previous.link := s.port.link;
   end;
 
   s := n;
@@ -347,8 +412,14 @@ cover "update waits in the skid"
 cover "refresh races a requested hole"
   s.outstanding & s.port.kind = U_BEAT & s.pending[s.port.link];
 
-cover "hole passes unused"
-  s.port.kind = U_MARKER & !s.select_valid;
+cover "north band withdraws a requested hole"
+  s.outstanding & s.hole_age = 0 & s.port.kind != U_MARKER;
+
+cover "slice withdraws its hole"
+  s.outstanding & s.port.kind != U_MARKER & !s.pending[s.candidate];
+
+cover "marker commits its candidate while the encoder selects another link"
+  s.port.kind = U_MARKER & s.select_valid & s.select_link != s.candidate;
 
 cover "beat and tick on an entry about to expire"
   s.port.kind = U_BEAT & s.port_tick & s.counter[s.port.link] = EXPIRED - 1;
