@@ -15,8 +15,10 @@ OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 CHAIN = re.compile(r"^(?P<sync>.*reset_sync)\.chain\[(?P<stage>\d+)\]")
-INSTANCE = re.compile(r"^\s*(?P<cell>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(\s*$")
-PIN = re.compile(r"^\s*\.(?P<pin>\w+)\s*\((?P<net>[^()]*)\)\s*,?\s*$")
+STATEMENT_HEAD = re.compile(r"^\s*(?P<cell>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((?P<body>.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(?P<pin>\w+)\s*\(\s*(?P<net>[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(?P<left>\S+)\s*=\s*(?P<right>\S+)\s*$", re.S)
+DECLARATION = re.compile(r"^\s*(module|endmodule|input|output|inout|wire|reg|supply0|supply1)\b", re.S)
 
 
 def clean(name):
@@ -29,26 +31,32 @@ def register_name(name):
 
 
 def read_netlist(path):
-    cells = {}
-    current = None
+    """Instances as name -> (cell, {pin: net}), and assigns as (left, right) pairs."""
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if current is None:
-                match = INSTANCE.match(line)
-                if match and match.group("cell") not in ("module", "input", "output", "wire", "assign"):
-                    current = (clean(match.group("name")), match.group("cell"), {})
+        text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", handle.read(), flags=re.S)
+    cells = {}
+    assigns = []
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement or statement == "endmodule":
+            continue
+        if statement.startswith("endmodule"):
+            statement = statement[len("endmodule"):].strip()
+            if not statement:
                 continue
-            if line.strip() == ");":
-                cells[current[0]] = (current[1], current[2])
-                current = None
-                continue
-            match = PIN.match(line)
-            if not match:
-                sys.exit(f"reset_loads: FAIL unparsed line {number} in an instance: {line.strip()}")
-            current[2][match.group("pin")] = match.group("net").strip()
-    if current is not None:
-        sys.exit(f"reset_loads: FAIL instance {current[0]} is not closed")
-    return cells
+        if DECLARATION.match(statement):
+            continue
+        match = ASSIGN.match(statement)
+        if match:
+            assigns.append((clean(match.group("left")), clean(match.group("right"))))
+            continue
+        match = STATEMENT_HEAD.match(statement)
+        body = match.group("body").strip() if match else ""
+        if not match or (body and not body.startswith(".")):
+            sys.exit(f"reset_loads: FAIL unparsed statement in {path}: {statement[:120]}")
+        pins = {pin.group("pin"): clean(pin.group("net")) for pin in PIN.finditer(match.group("body"))}
+        cells[clean(match.group("name"))] = (match.group("cell"), pins)
+    return cells, assigns
 
 
 def main():
@@ -58,7 +66,7 @@ def main():
                         help="SYNCHRONIZER:REGISTER, a further register that may take the cleared stage")
     args = parser.parse_args()
 
-    cells = read_netlist(args.netlist)
+    cells, assigns = read_netlist(args.netlist)
     if not cells:
         sys.exit(f"reset_loads: FAIL no instances in {args.netlist}")
 
@@ -67,6 +75,10 @@ def main():
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS and net:
                 loads[net].append((name, pin))
+
+    aliases = defaultdict(list)
+    for left, right in assigns:
+        aliases[right].append(left)
 
     last = {}
     for name in cells:
@@ -96,6 +108,10 @@ def main():
         registers = set()
         while queue:
             net = queue.pop()
+            for alias in aliases[net]:
+                if alias not in seen:
+                    seen.add(alias)
+                    queue.append(alias)
             for name, _ in loads[net]:
                 load_cell, load_pins = cells[name]
                 if name == flop:
