@@ -46,3 +46,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,top,spares,18.7,0,3.8,,0,11808,63089,"release 1.2 spare stage on release 1.1's top: 83 clusters, 1,162 spare cells (152.48 um2), reach 29.94 um; SIGNOFF PASS rtd_top_spares with --release from a clean checkout of 2044e83; frozen clean, 335 nets rerouted; port registers within 27.2 ps (SS); IR 1.93% VDD, 1.82% VSS; flat func SS +5.8 ps, FF hold +3.8 ps; cells counted without the spares"
 027,slice,trial,86.3,0,10.3,,0,,24428,"metal-only trial on a scratch copy, not released: spare_c4 INV and NOR2 into net _23412_, 4 nets rerouted, frozen base_layers, equiv, routing and slack pass; computed 31.9 ps, cells 33.5 ps"
 027,top,trial,18.7,0,3.8,,0,,63089,"metal-only trial on a scratch copy, not released: spare_c31 INV and NOR2 into net _23215_ in the north band, 6 nets rerouted, frozen base_layers and V7 to M9, equiv, routing and slack pass; computed 40.0 ps, cells 44.5 ps"
+028,top,final,-56.3,-56.3,5.8,,0,,,"first top from the mended sources (61ef391); flow's extraction; slice 3's cell bus bit 74 from the north band port register, whose flops also fed the withdrawal compare"
+028,top,final,15.3,0,5.8,,0,,,"the compare with its own copy of the entry (8e5a2ff); flow's extraction; port registers within 26.0 ps"
+028,slice,signoff,,,,,0,,,"first slice sign-off of the new layout, release run at 4ed286d: FAIL electrical/port_buffers on aging_tick, in_valid, out_credit and scan_out[0]; placement's port buffers removed by the setup repair"
+028,slice,signoff,79.5,0,12.9,,0,,,"port buffers dont_touch and the commit ungated (9cb4499); electrical and slack only, working build"
+028,slice,signoff,,,,,0,,,"release run at ec31225, stopped after the slice: FAIL ir/VSS 1.31% at an SRAM clock delay buffer in the topmost row"
+028,slice,signoff,72.8,0,13.2,,0,3646,27101,"release 1.3 from a clean clone of f0a330f, SIGNOFF PASS rtd_slice_spares with --record; 19 clusters, 266 spare cells, reach 28.48 um; IR 0.388% VDD, 0.425% VSS; 54.42 mW; 63 nets rerouted; cells include the spares"
+028,top,signoff,6.5,0,4.4,,0,12899,73779,"release 1.3 from a clean clone of f0a330f, SIGNOFF PASS rtd_top_spares with --record; 82 clusters, 1,148 spare cells, reach 30.00 um; port registers within 28.9 ps (SS); IR 1.89% VDD, 1.79% VSS; 476.2 mW; 291 nets rerouted; cells include the spares"
