@@ -9,14 +9,67 @@ The registers and scan chains are reached from the west edge. The Trapani-RTD
 interface document gives what is seen at the ports and registers, and the
 Trapani-RTD specification gives the design.
 
-The views handed off are those of release 1.2, which adds spare cells to both
-levels for later metal-only fixes and changes no function. Release 1.1 added a
-software clear of the counters and a REVISION register to release 1.0 (commit
-e4514e2, run record 025), as an ECO on the routed top of release 1.0 signed
-off on its own (run record 026). Release 1.2 is an ECO in the same way, on the
-slice of release 1.0 and the top of release 1.1 (run record 027). The README
-gives the figures with the runs that made them, and it keeps the list of open
-items.
+The views handed off are those of release 1.3, a new layout of both levels
+from the sources with the spare cells of release 1.2 added again to each
+final database. It mends two faults of release 1.2: a hole whose entry was
+refreshed before its marker passed unused, and the core and AHB resets could
+reach their first registers an edge apart (run record 028). Release 1.1 added
+a software clear of the counters and a REVISION register to release 1.0
+(commit e4514e2, run record 025) as an ECO on the routed top (run record 026),
+and release 1.2 added spare cells by ECO on the released databases (run
+record 027). The README gives the figures with the runs that made them, and
+it keeps the list of open items.
+
+Release 1.3
+-----------
+
+For an integrator, release 1.3 differs from release 1.2 as follows:
+
+* Both levels are laid out anew. The outlines, the top's pins and pin order,
+  the bump points and the scan chains' ports are as before, but every cell
+  and wire may have moved, and the netlists, SPEF, GDS and timing models are
+  new.
+* The slice has nine more output pins, ``in_entry[8:0]``, on its west edge
+  with the other north pins, which the top's input stations take. The slice's
+  LEF therefore differs from that of release 1.2.
+* The spare clusters are placed again on the new databases, so their number,
+  names and places differ. The hand-off's spare inventories list them.
+* Software sees REVISION read 0x00000103, and a refresh that races a hole no
+  longer closes the cell bus (Trapani-RTD interface, sections Holes and
+  Releases). Resets behave as the specification gives them, with the same
+  edges at the pins.
+
+The figures of both levels, from each level's sign-off in the release run of
+release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off of release 1.3, run record 028)
+     - ``rtd_slice``
+     - ``rtd_top``
+   * - setup (func, SS), hold (FF)
+     - +72.8 ps, +13.2 ps
+     - +6.5 ps, +4.4 ps
+   * - port registers, farthest from the mean (SS, TT, FF)
+     -
+     - 28.9, 19.6, 13.8 ps (limit 47.05 ps)
+   * - flat timing of both levels (func SS setup, FF hold)
+     -
+     - +6.5 ps, +4.4 ps
+   * - static drop, VDD and VSS
+     - 0.388%, 0.425%
+     - 1.89%, 1.79%
+   * - power on the workload, TT
+     - 54.42 mW
+     - 476.2 mW, each slice counted at 54.42 mW
+   * - spare clusters, cells, area
+     - 19, 266, 34.90 um²
+     - 82, 1,148, 150.64 um² (besides the slices' own)
+   * - cell area, spares included
+     - 3,646.1 um²
+     - 12,899 um²
 
 Release 1.2
 -----------
@@ -121,7 +174,7 @@ levels and any rebuild of the top.
      - how it was made, and from what
      - what it leaves out
    * - GDS
-     - The final layout of release 1.2 (``build/rtd_slice_spares/final`` and
+     - The final layout with spares (``build/rtd_slice_spares/final`` and
        ``build/rtd_top_spares/final``), streamed by KLayout with the kit's
        cell layouts. The top is streamed with each slice as an empty
        cell, and the slice's GDS is then merged in at its eight places.
@@ -537,7 +590,7 @@ The lengths and inversions are those that ``make check-scan`` traced on the
 netlists of run record 017 and then saw in a shift simulation through each
 chain.
 
-The spare flops of release 1.2 (two in each cluster) are on no chain and never
+The spare flops (two in each cluster) are on no chain and never
 clocked, since their clock, data and scan pins are tied low. A test program's
 count of scan flops must leave them out. ``make check-scan`` lists them apart
 and checks each one's inputs on its tie net.

@@ -1031,12 +1031,12 @@ functional reset must follow any shift.
 Spare cells
 -----------
 
-Release 1.2 adds spare cells to both levels, so that a later fix can be made
-in metal only. Until then every change after release, release 1.1's
-included, needed new base layers. The spares are added as an ECO on the
-released databases (the slice of release 1.0 and the top of release 1.1).
-Every spare input is tied low and no spare output is connected, so the
-function is that of release 1.1.
+Both levels hold spare cells, so that a later fix can be made in metal only.
+A spare stage adds them to each level's final database, with every cell of
+that database locked and only the tie nets routed anew. Release 1.2 added them
+as an ECO on the released databases, and release 1.3 adds them to its new
+layout in the same way. Every spare input is tied low and no spare output is
+connected, so the spares change no function.
 
 Clusters
 ~~~~~~~~
@@ -1274,8 +1274,8 @@ A fix that clocks a spare flop leaves that flop on no chain, and the scan
 check must then be told of it, because the check expects every spare flop's
 inputs on the tie.
 
-Release 1.2 proves these steps on a scratch copy of each level's database,
-which is not released. One cluster's INV and NOR2 go in series into a net,
+Release 1.2 proved these steps on a scratch copy of each level's database,
+which was not released (run record 027). One cluster's INV and NOR2 go in series into a net,
 with the NOR2's other input left on the tie, so the load sees
 NOR2(¬x, 0) = x and the function is unchanged. The net is on a path with at
 least 200 ps of setup slack at SS, and the delay that the two cells and the
@@ -1398,9 +1398,10 @@ decode of the register block, the counters' next value behind the kept
 incrementers, the 32 enable drivers of the counters' clock gates, the slave's
 decode and the read multiplexer.
 
-Release 1.2 (section Spare cells) is made the same way but changes no
-function, so it has no patch. Releases 1.0 and 1.1 can still be built and
-signed off as they were released.
+Release 1.2 (section Spare cells) was made the same way but changed no
+function, so it had no patch. Release 1.3 takes release 1.1's changes into
+the sources and is a new layout of both levels. The ECOs of releases 1.1 and
+1.2 and the builds that sign off releases 1.0 and 1.1 run at commit 26f7efe.
 
 The outlines and band heights above were derived before layout and are
 estimates. The SRAM timing and the figures that rest on it remain estimates
