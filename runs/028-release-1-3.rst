@@ -105,7 +105,7 @@ limits beside it, ran::
 
   make signoff SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--record
 
-from 04:25 UTC. The figures changed with the new layout, so the run recorded
+from 04:26 UTC. The figures changed with the new layout, so the run recorded
 them (``runs/signoff.csv``, committed from it) instead of comparing. Two
 earlier starts of the same command stopped and were not continued: at
 4ed286d the slice's sign-off failed ``electrical`` (above), and at ec31225 it
@@ -180,8 +180,15 @@ The own checks that followed, from the same run:
 - Spare reach and its bad copy: pass, and the reach fails at 49.60 um on the
   slice without cluster c6, as it must.
 
-The run was still writing the hand-off SDC and views when this record was
-written, and their result is not given here.
+- Hand-off SDC: 12 standalone files, each timing every port as the
+  committed constraints do (worst difference 0.000 ps). Spare inventories of
+  19 and 82 clusters, and 33 views gathered into ``build/handoff``.
+
+The run ended at 07:42 UTC, 3 hours 16 minutes after it began, with::
+
+  signoff: failed: spares-checks
+
+for the two failures above.
 
 Pictures: ``runs/028-slice-spares.png`` and ``runs/028-top-spares.png``
 (``make spares-picture``), and the README's routed top, drawn from the
