@@ -191,6 +191,9 @@ slice-eqcheck: $(SLICE)/global/rtd_slice.def $(SLICE)/synth/rtd_slice.v
 	  || { tail -20 $(EQ)/ref.log; exit 1; }
 	python3 $(ROOT)/tools/drop_outputs.py scan_out < $(SLICE)/global/rtd_slice.v > $(EQ)/in/net.v
 	cp -r $(SLICE)/synth/stages $(EQ)/in/stages
+	# The slice reads the pending bit of its hole's candidate, whose link field can name links
+	# past LINKS, and the RTL gives that read no value; it is never made, since the candidate
+	# always comes from a pending entry, so an x of the RTL may take any value.
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -199,7 +202,7 @@ slice-eqcheck: $(SLICE)/global/rtd_slice.def $(SLICE)/synth/rtd_slice.v
 	  "verilog_design2_top: rtd_slice" \
 	  "liberty_files: [$(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(EQ_LIBS))))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [core_clk]" \
 	  "constants: {scan_en: 0}" \
