@@ -202,9 +202,15 @@ Not run or not checked
   pending, so the bars add no open item to judge.
 - ``make model`` ran on the working tree (message model 4,959,068 states,
   pipeline 232,090, every variant failing), not in the release clone.
-- CI's proof that the slice's placed netlist equals its RTL ends undecided,
-  also with the reset named, with a 3,000 s budget and against the
-  synthesized netlist; sign-off's equiv check passes at both levels.
+- CI's proof that the slice's placed netlist equals its RTL ended undecided
+  on the new slice, also with the reset named, with a 3,000 s budget and
+  against the synthesized netlist. The slice reads the candidate's pending
+  bit with a link field that can name links past ``LINKS``, which the RTL
+  reads as x and never reaches. With the RTL's x taken as any value
+  (``golden_x: dont_care``) the same job proves the placed netlist of the
+  CI clone equal to the RTL in 4 s. That setting is in the tools' make rules
+  after the release run, and no CI run with it had ended when this record
+  was written.
 - No simulation starts ``hclk`` during an AHB reset.
 - Release 1.0's, 1.1's and 1.2's own sign-off targets did not run; they run
   at commit 26f7efe.
