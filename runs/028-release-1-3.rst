@@ -209,8 +209,8 @@ Not run or not checked
   reads as x and never reaches. With the RTL's x taken as any value
   (``golden_x: dont_care``) the same job proves the placed netlist of the
   CI clone equal to the RTL in 4 s. That setting is in the tools' make rules
-  after the release run, and no CI run with it had ended when this record
-  was written.
+  after the release run, and ``.ci/run`` on a clean clone of 9a74bc4, with
+  an empty HOME, then passed in 11 minutes 24 seconds.
 - No simulation starts ``hclk`` during an AHB reset.
 - Release 1.0's, 1.1's and 1.2's own sign-off targets did not run; they run
   at commit 26f7efe.
