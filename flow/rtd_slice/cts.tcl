@@ -76,6 +76,94 @@ foreach inst $sram_clocks {
 }
 estimate_parasitics -placement
 
+# Port registers face the stations' registers across the hop, whose clocks are balanced to the
+# mean of the slice's port registers. The builder balances gated and free branches coarsely, and
+# it hung one port register on a branch of its own, 64 ps after the others at SS in flat timing.
+# A port register more than port_spread from the mean therefore moves to the clock net of the
+# nearest port register within port_near of the mean, if both nets come from clock buffers and
+# the two registers stand within port_reach of each other.
+set port_spread 12.0
+set port_near 5.0
+set port_reach 40.0
+proc port_registers {} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_name $port}] {^(core_clk|scan_)}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
+  set registers {}
+  foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      lappend registers [get_name $cell]
+    }
+  }
+  return [lsort -unique $registers]
+}
+proc clock_arrival {register} {
+  get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $register]] -filter "name == CLK"] arrival_max_rise
+}
+proc buffered_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $net : "NULL"}]
+    }
+  }
+  return NULL
+}
+proc port_spread_report {registers} {
+  set arrivals [lmap register $registers {clock_arrival $register}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set far 0.0
+  foreach arrival $arrivals {
+    set far [expr {max($far, abs($arrival - $mean))}]
+  }
+  return [list $mean $far]
+}
+set port_regs [port_registers]
+if {![llength $port_regs]} {
+  error "cts: no port registers found"
+}
+lassign [port_spread_report $port_regs] mean far
+puts [format "cts: %d port registers, mean clock %.1f ps, farthest %.1f ps from it" [llength $port_regs] $mean $far]
+set near {}
+foreach register $port_regs {
+  set inst [$block findInst $register]
+  if {abs([clock_arrival $register] - $mean) <= $port_near && [buffered_clock $inst] ne "NULL"} {
+    lappend near $inst
+  }
+}
+set moved 0
+foreach register $port_regs {
+  set arrival [clock_arrival $register]
+  if {abs($arrival - $mean) <= $port_spread} continue
+  set inst [$block findInst $register]
+  if {[buffered_clock $inst] eq "NULL"} {
+    puts [format "cts: port register %s at %.1f ps stays, its clock is gated" $register $arrival]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other $near {
+    lassign [$other getLocation] ox oy
+    set distance [expr {double(abs($ox - $x) + abs($oy - $y)) / $dbu}]
+    if {$distance <= $port_reach && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $other $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: port register %s at %.1f ps stays, no leaf near the mean within %.0f um" $register $arrival $port_reach]
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [buffered_clock [lindex $best 0]]
+  $iterm disconnect
+  $iterm connect $net
+  puts [format "cts: port register %s moves from %.1f ps to %s (%.1f um)" $register $arrival [$net getName] [lindex $best 1]]
+  incr moved
+}
+estimate_parasitics -placement
+lassign [port_spread_report $port_regs] mean far
+puts [format "cts: %d port registers moved, mean clock %.1f ps, farthest %.1f ps from it" $moved $mean $far]
+
 # Hold is repaired at SS and FF alike, with a margin for the extracted wires.
 repair_timing -setup -hold -hold_margin 10
 detailed_placement

@@ -250,30 +250,66 @@ proc mean_register_arrival {} {
   return [expr {$sum / $count}]
 }
 
-proc slice_lead {slice mean} {
+# The registers across the hop from a slice's ports: the stations that launch into its inputs and
+# capture its outputs.
+proc station_clock_pins {slice} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins [$slice getName]/*] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^(core_clk|scan_)} $name]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set clock_pins {}
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+    [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      lappend clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "cts: no station registers beside [$slice getName]"
+  }
+  return $clock_pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# How far the slice's registers come ahead of the aim.
+proc slice_lead {slice aim} {
   set pin [get_pins [$slice getName]/core_clk]
   set arrival [get_property $pin arrival_max_rise]
   set insertion [slice_insertion [get_property $pin slew_max_rise]]
-  expr {$mean - $arrival - $insertion}
+  expr {$aim - $arrival - $insertion}
 }
 
-# The builder leaves the slices of the inner rows early, since their taps are nearer the
-# pin. A chain of buffers at such a slice's clock pin brings its registers to the mean of the
-# top's, within half a buffer. This estimate puts the trees below the taps too slow against the
-# chains: on the routed and extracted top, slices balanced here came 48 ps after the top's mean
-# behind a chain, and flat timing of the slice's own tree added about 20 ps. Those slices then
-# sat up to 50 ps from their stations and made the flat mean late for the port budgets, so each
-# slice is aimed 55 ps ahead of the mean here.
-set slice_lead_aim 55.0
+# The builder leaves the slices of the inner rows early, since their taps are nearer the pin. A
+# chain of buffers at such a slice's clock pin brings its registers to the mean arrival of its
+# own stations, within half a buffer. On the routed and extracted top of run 028 flat timing read
+# each slice's port registers 2 to 14 ps later against its stations than this estimate did, so the
+# aim is station_lead ahead of the stations. The slices of the outer rows, which need no chain,
+# came within 12 ps of their stations there.
+set station_lead 6.0
 set delay_cell BUFx4_ASAP7_75t_R
-set mean [mean_register_arrival]
 foreach slice $slices {
+  set stations [station_clock_pins $slice]
+  set aim [expr {[mean_arrival $stations] - $station_lead}]
   set pin [$slice findITerm core_clk]
   lassign [$pin getAvgXY] found x y
   set x [expr {double($x) / $dbu + ($x > $spine_x * $dbu ? -2.0 : 2.0)}]
   set y [expr {double($y) / $dbu}]
   set added {}
-  while {[slice_lead $slice $mean] > $slice_lead_aim + 10.0} {
+  while {[slice_lead $slice $aim] > 10.0} {
     lappend added [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$slice getName]/core_clk] \
       -location [list $x $y] -buffer_name "clock_delay_[$slice getName]" -net_name "clock_delay_[$slice getName]"]
     estimate_parasitics -placement
@@ -286,7 +322,7 @@ foreach slice $slices {
     foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
       replace_cell $tuned $cell
       estimate_parasitics -placement
-      set lead [expr {abs([slice_lead $slice $mean] - $slice_lead_aim)}]
+      set lead [expr {abs([slice_lead $slice $aim])}]
       if {![llength $best] || $lead < [lindex $best 1]} {
         set best [list $cell $lead]
       }
@@ -294,8 +330,9 @@ foreach slice $slices {
     replace_cell $tuned [lindex $best 0]
     estimate_parasitics -placement
   }
-  puts [format "cts: %s clock pin %.1f ps, %d delay buffers, registers %.1f ps from the top's mean" [$slice getName] \
-    [get_property [get_pins [$slice getName]/core_clk] arrival_max_rise] [llength $added] [expr {-[slice_lead $slice $mean]}]]
+  puts [format "cts: %s clock pin %.1f ps, %d delay buffers, registers %.1f ps from the mean of its %d station registers" \
+    [$slice getName] [get_property [get_pins [$slice getName]/core_clk] arrival_max_rise] [llength $added] \
+    [expr {-[slice_lead $slice [expr {$aim + $station_lead}]]}] [llength $stations]]
 }
 
 read_top_constraints
@@ -325,7 +362,8 @@ report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $rep
 set mean [mean_register_arrival]
 puts [format "cts: top registers at %.1f ps on average" $mean]
 foreach slice $slices {
-  puts [format "cts: %s registers %.1f ps from the top's mean" [$slice getName] [expr {-[slice_lead $slice $mean]}]]
+  puts [format "cts: %s registers %.1f ps from the top's mean, %.1f ps from its stations" [$slice getName] \
+    [expr {-[slice_lead $slice $mean]}] [expr {-[slice_lead $slice [mean_arrival [station_clock_pins $slice]]]}]]
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
