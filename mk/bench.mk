@@ -1,6 +1,7 @@
-# Bench runs that sign-off does not make: the bench at LINKS = 16 and 32, and the
-# register counters through their wrap. Each runs in the simulator, and in Verilator
-# as well with BENCH_VERILATOR=1, which builds three more benches of about two minutes each.
+# Bench runs that sign-off does not make: the bench at LINKS = 16 and 32, the register
+# counters through their wrap, and hclk started during an AHB reset. Each runs in the
+# simulator, and all but the AHB clock bench in Verilator as well with BENCH_VERILATOR=1,
+# which builds three more benches of about two minutes each.
 BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(BENCH_ROOT)/tools/checks.mk
 
@@ -31,17 +32,21 @@ define bench_verilator
 endef
 
 # $(call bench_simulator,FOLDER,FILES,TOP,PLUSARGS,NAME)
+# A failed assertion in the RTL makes the simulator exit with an error while the bench may
+# still end with BENCH PASS, so an error exit adds a last line that fails the judge.
 define bench_simulator
-	cd $(BENCH_ROOT) && timeout $(BENCH_TIMEOUT) $(call check_simulate,,$(2),$(3),,$(4),$(1)/simulator.log); \
+	cd $(BENCH_ROOT) && timeout $(BENCH_TIMEOUT) $(call check_simulate,,$(2),$(3),,$(4),$(1)/simulator.log) \
+	  || echo "bench: the simulator exited with an error" >> $(1)/simulator.log; \
 	  $(call bench_judge,$(1)/simulator.log,$(5) in the simulator)
 endef
 
-.PHONY: bench-extra bench-sizes bench-wrap $(foreach links,$(BENCH_SIZES),bench-links-$(links))
+.PHONY: bench-extra bench-sizes bench-wrap bench-ahb-clock $(foreach links,$(BENCH_SIZES),bench-links-$(links))
 
 bench-extra:
 	status=0; \
 	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-sizes || status=1; \
 	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-wrap || status=1; \
+	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-ahb-clock || status=1; \
 	exit $$status
 
 bench-sizes: $(foreach links,$(BENCH_SIZES),bench-links-$(links))
@@ -68,3 +73,16 @@ bench-wrap:
 	$(if $(BENCH_VERILATOR),grep -q 'counters counted from fffffffd' $(BENCH_BUILD)/wrap/verilator.log \
 	  || { echo "bench: FAIL the counters were not preset in Verilator"; exit 1; })
 	@echo "bench: PASS counter wrap"
+
+# hclk starts while hresetn is held, from power-up values in the AHB slave, once with the
+# core side running and once with it held in reset. The bench sets those values by forcing
+# registers and releasing them, and Verilator does not keep a released force, so the bench
+# runs in the simulator only.
+BENCH_AHB_FILES = $(BENCH_MODELS) $(BENCH_RTL) tests/ahb_reset_clock_tb.sv
+
+bench-ahb-clock:
+	mkdir -p $(BENCH_BUILD)/ahb_clock_running $(BENCH_BUILD)/ahb_clock_reset
+	$(call bench_simulator,$(BENCH_BUILD)/ahb_clock_running,$(BENCH_AHB_FILES),ahb_reset_clock_tb,+core=running,AHB clock with the core side running)
+	$(call bench_simulator,$(BENCH_BUILD)/ahb_clock_reset,$(BENCH_AHB_FILES),ahb_reset_clock_tb,+core=reset,AHB clock with the core side in reset)
+	$(if $(BENCH_VERILATOR),@echo "bench: the AHB clock bench runs in the simulator only")
+	@echo "bench: PASS AHB clock started during its reset"
