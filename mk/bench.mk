@@ -1,7 +1,8 @@
 # Bench runs that sign-off does not make: the bench at LINKS = 16 and 32, the register
-# counters through their wrap, and hclk started during an AHB reset. Each runs in the
-# simulator, and all but the AHB clock bench in Verilator as well with BENCH_VERILATOR=1,
-# which builds three more benches of about two minutes each.
+# counters through their wrap, hclk started during an AHB reset, and refreshes that race
+# a hole with a second entry pending. Each runs in the simulator, and all but the AHB clock
+# bench in Verilator as well with BENCH_VERILATOR=1, which builds four more benches of
+# about two minutes each.
 BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(BENCH_ROOT)/tools/checks.mk
 
@@ -40,13 +41,15 @@ define bench_simulator
 	  $(call bench_judge,$(1)/simulator.log,$(5) in the simulator)
 endef
 
-.PHONY: bench-extra bench-sizes bench-wrap bench-ahb-clock $(foreach links,$(BENCH_SIZES),bench-links-$(links))
+.PHONY: bench-extra bench-sizes bench-wrap bench-ahb-clock bench-second-entry \
+	$(foreach links,$(BENCH_SIZES),bench-links-$(links))
 
 bench-extra:
 	status=0; \
 	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-sizes || status=1; \
 	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-wrap || status=1; \
 	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-ahb-clock || status=1; \
+	$(MAKE) -f $(BENCH_ROOT)/mk/bench.mk bench-second-entry || status=1; \
 	exit $$status
 
 bench-sizes: $(foreach links,$(BENCH_SIZES),bench-links-$(links))
@@ -86,3 +89,11 @@ bench-ahb-clock:
 	$(call bench_simulator,$(BENCH_BUILD)/ahb_clock_reset,$(BENCH_AHB_FILES),ahb_reset_clock_tb,+core=reset,AHB clock with the core side in reset)
 	$(if $(BENCH_VERILATOR),@echo "bench: the AHB clock bench runs in the simulator only")
 	@echo "bench: PASS AHB clock started during its reset"
+
+# Two entries of one slice pending at once, with the first refreshed while its hole request
+# is on its way, at full load
+bench-second-entry:
+	mkdir -p $(BENCH_BUILD)/second_entry
+	$(call bench_simulator,$(BENCH_BUILD)/second_entry,$(BENCH_FILES),rtd_tb,+test=second_entry +period_ns=0.941,second entry)
+	$(if $(BENCH_VERILATOR),$(call bench_verilator,$(BENCH_BUILD)/second_entry,$(BENCH_FILES),rtd_tb,+test=second_entry +period_ns=0.941,second entry))
+	@echo "bench: PASS second entry"

@@ -270,6 +270,8 @@ module rtd_tb;
   logic [BLOCKS-1:0] auto_blocks[SLICES];
   int drop_percent = 0;
   int reserved_percent = 0;
+  bit skip_slot[SLICES];
+  int skipped[SLICES][$];
   int main_last_accept[SLICES];
 
   // refresh chains, each on one block of one link
@@ -850,6 +852,7 @@ module rtd_tb;
     for (int k = 0; k < SLICES; k++) begin
       beat_t garbage;
       bit accepted;
+      bit skip_now;
       if (offering[k] && chance(withdraw_percent[k])) begin
         offering[k] = 1'b0;
       end
@@ -861,7 +864,15 @@ module rtd_tb;
           && eligible(k, main_queue[k][0], next)) begin
         offering[k] = 1'b0;
       end
-      if (!offering[k] && chance(valid_percent[k])) begin
+      // a refresh held back for one cycle in which cell_ready is high
+      skip_now = skip_slot[k] && ready_now[k] && main_queue[k].size() > 0 && eligible(k, main_queue[k][0], next)
+                 && (!offering[k] || offer_main[k]);
+      if (skip_now) begin
+        offering[k] = 1'b0;
+        skip_slot[k] = 1'b0;
+        skipped[k].push_back(next);
+      end
+      if (!offering[k] && !skip_now && chance(valid_percent[k])) begin
         if (main_queue[k].size() > 0 && eligible(k, main_queue[k][0], next)) begin
           offering[k] = 1'b1;
           offer_main[k] = 1'b1;
@@ -2262,6 +2273,214 @@ module rtd_tb;
     check_chains(10);
   endtask
 
+  // Two entries of one slice expire on one tick: a block of link l and the
+  // same block of link l + 1, so that the slice asks its hole for link l
+  // first. A chain refreshes link l just after the expiry, so that its beat
+  // races the hole request, and link l + 1 is written again only once its
+  // own clear has been seen, which keeps both entries on one tick. The beats
+  // of a kept block fill every other slot. A request withdrawn for the first
+  // entry must leave the second its hole and its four clears, and cost no
+  // update slot.
+  task automatic test_second_entry();
+    localparam int PERIOD = 40;
+    localparam int RUN_EDGES = 9000;
+    // The second entry is written again this many edges after a refresh of
+    // the first if its clear has not come by then, which brings the two back
+    // onto one tick after a tick fell between their first beats.
+    localparam int REALIGN_EDGES = 48;
+    // A request at edge X that a refresh accepted at a, from X-4 to X+2,
+    // withdraws is closed in the slice at the later of X+1 and a+4. The next
+    // request rises an edge later and its marker follows three or four edges
+    // after that, so the second entry's marker comes 8 to 10 edges after the
+    // refresh. The chains aim their refreshes after the expiry, where this holds.
+    localparam int SECOND_AFTER_REFRESH = 10;
+    // When the first entry is cleared, its commit three edges after its marker
+    // takes the clear reserve, and the next request rises seven edges later at
+    // the soonest (Trapani-RTD model checking, section Message model). The
+    // second marker then comes 13 edges after the first at the soonest, and 40
+    // leaves room for the reserve's return.
+    localparam int SECOND_AFTER_FIRST = 13;
+    localparam int SECOND_AFTER_FIRST_MAX = 40;
+    int start;
+    int stop;
+    int first_link[SLICES];
+    int second_link[SLICES];
+    int block[SLICES];
+    int refreshed[SLICES][$];
+    int second_last[SLICES];
+    bit second_queued[SLICES];
+    int realigned[SLICES];
+    int realigned_late[SLICES];
+    common_setup(12);
+    order_check = 1'b1;
+    chain_period = PERIOD;
+    set_aging(PERIOD);
+    chains_on = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      first_link[k] = k * LINKS / SLICES;
+      second_link[k] = first_link[k] + 1;
+      block[k] = k % BLOCKS;
+      auto_mode[k] = AUTO_KEEP;
+      auto_link[k] = (first_link[k] + LINKS / 2) % LINKS;
+      auto_block[k] = (k + BLOCKS / 2) % BLOCKS;
+      second_last[k] = -1;
+      second_queued[k] = 1'b1;
+      realigned[k] = 0;
+      realigned_late[k] = 0;
+      refreshed[k].delete();
+      skipped[k].delete();
+    end
+    // the chains start an edge apart, each with the second entry's first beat behind its first refresh
+    for (int k = 0; k < SLICES; k++) begin
+      place_chain(k, 0, first_link[k], block[k]);
+      start_chain(k, 0);
+      push_beat(k, cell_beat(second_link[k], 4 * block[k] + below(4), random_lane()), 0, 0, 1'b1);
+      wait_edges(1);
+    end
+
+    // Beats are accepted every other edge, so a refresh takes a slot at a
+    // fixed parity from the hole request. Half of the refreshes are held back
+    // for one cycle in which cell_ready is high, which moves them and the
+    // slots after them by an edge.
+    start = edge_count;
+    while (edge_count < start + RUN_EDGES) begin
+      wait_edges(1);
+      for (int k = 0; k < SLICES; k++) begin
+        int last;
+        int refresh;
+        if (chain_last[k][0] >= 0
+            && (refreshed[k].size() == 0 || refreshed[k][refreshed[k].size() - 1] != chain_last[k][0])) begin
+          refreshed[k].push_back(chain_last[k][0]);
+          skip_slot[k] = chance(50);
+        end
+        last = model.last_beat[k][second_link[k]][block[k]];
+        if (last != second_last[k]) begin
+          second_last[k] = last;
+          second_queued[k] = 1'b0;
+        end
+        refresh = refreshed[k].size() > 0 ? refreshed[k][refreshed[k].size() - 1] : -1;
+        if (!second_queued[k] && refresh > second_last[k]
+            && (model.cleared[k][second_link[k]][block[k]] || edge_count >= refresh + REALIGN_EDGES)) begin
+          if (!model.cleared[k][second_link[k]][block[k]]) begin
+            realigned[k]++;
+            if (refreshed[k].size() > 2) begin
+              realigned_late[k]++;
+            end
+          end
+          push_beat(k, cell_beat(second_link[k], 4 * block[k] + below(4), random_lane()), 0, 0, 1'b1);
+          second_queued[k] = 1'b1;
+        end
+      end
+    end
+    stop = edge_count;
+    chains_on = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      auto_mode[k] = AUTO_NONE;
+      skip_slot[k] = 1'b0;
+    end
+    set_aging(0);
+    wait_sent(400);
+    wait_drained(2000);
+
+    // Updates per cycle: each empty slot costs exactly one cycle.
+    for (int k = 0; k < SLICES; k++) begin
+      int first;
+      int last;
+      int count;
+      int empty;
+      slots[k].sort();
+      first = NEVER;
+      last = 0;
+      count = 0;
+      empty = 0;
+      for (int i = 0; i < slots[k].size(); i++) begin
+        if (slots[k][i] > start && slots[k][i] <= stop) begin
+          first = min_of(first, slots[k][i]);
+          last = max_of(last, slots[k][i]);
+          count++;
+        end
+      end
+      for (int i = 0; i < skipped[k].size(); i++) begin
+        if (skipped[k][i] > first && skipped[k][i] < last) begin
+          empty++;
+        end
+      end
+      $display("bench: slice %0d: %0d updates from edge %0d to %0d with %0d slots left empty, %0.4f a cycle outside them",
+               k, count, first, last, empty, real'(count) / real'(last - first + 2 - empty));
+      if (count == 0 || 2 * count < last - first + 2 - empty) begin
+        fail($sformatf("slice %0d: %0d updates in %0d cycles with %0d slots left empty, expected one every two cycles",
+                       k, count, last - first + 2, empty));
+      end
+      if (empty == 0) begin
+        fail($sformatf("slice %0d: no slot left empty, so the refreshes kept one parity", k));
+      end
+    end
+    show_chains();
+    check_chains(10);
+
+    // rounds, from one refresh of the first entry to the next
+    for (int k = 0; k < SLICES; k++) begin
+      int both;
+      int raced;
+      int distance[SECOND_AFTER_REFRESH + 1];
+      for (int d = 0; d <= SECOND_AFTER_REFRESH; d++) begin
+        distance[d] = 0;
+      end
+      both = 0;
+      raced = 0;
+      // The first rounds may still have a tick between the two entries' beats.
+      for (int i = 3; i < refreshed[k].size(); i++) begin
+        int previous;
+        int refresh;
+        int first_marker;
+        int second_marker;
+        bit exact;
+        previous = refreshed[k][i - 1];
+        refresh = refreshed[k][i];
+        first_marker = marker_after(k, first_link[k], block[k], previous, exact);
+        if (first_marker < refresh) begin
+          // both pending at the expiry: the first entry's clear, then the second's
+          second_marker = marker_after(k, second_link[k], block[k], first_marker, exact);
+          if (second_marker > first_marker + SECOND_AFTER_FIRST_MAX) begin
+            fail($sformatf("slice %0d: link %0d block %0d cleared with a marker at %0d, link %0d no sooner than %0d",
+                           k, first_link[k], block[k], first_marker, second_link[k], second_marker));
+          end else if (second_marker < first_marker + SECOND_AFTER_FIRST) begin
+            fail($sformatf("slice %0d: link %0d marker at %0d, %0d edges after the marker of link %0d, expected %0d or more",
+                           k, second_link[k], second_marker, second_marker - first_marker, first_link[k],
+                           SECOND_AFTER_FIRST));
+          end else begin
+            both++;
+          end
+        end else begin
+          // the refresh came ahead of any marker for the first entry
+          second_marker = marker_after(k, second_link[k], block[k], refresh, exact);
+          if (second_marker > refresh + SECOND_AFTER_REFRESH) begin
+            fail($sformatf("slice %0d: link %0d block %0d refreshed at %0d, and link %0d has %s",
+                           k, first_link[k], block[k], refresh, second_link[k],
+                           second_marker == NEVER ? "no clear after it"
+                           : $sformatf("its marker only at %0d", second_marker)));
+          end else if (second_marker < refresh + 8) begin
+            fail($sformatf("slice %0d: link %0d marker at %0d, %0d edges after the refresh of link %0d, expected 8 or more",
+                           k, second_link[k], second_marker, second_marker - refresh, first_link[k]));
+          end else begin
+            raced++;
+            distance[second_marker - refresh]++;
+          end
+        end
+      end
+      $display("bench: slice %0d: %0d rounds, %0d with both entries cleared, %0d with the first refreshed ahead of its marker and the second cleared, markers 8, 9 and 10 edges after the refresh %0d, %0d, %0d",
+               k, refreshed[k].size() - 3, both, raced, distance[8], distance[9], distance[10]);
+      if (both < 3 || raced < 10) begin
+        fail($sformatf("slice %0d: %0d rounds with both entries cleared and %0d with the first refreshed, expected 3 and 10",
+                       k, both, raced));
+      end
+      if (realigned_late[k] > 0) begin
+        fail($sformatf("slice %0d: link %0d block %0d not cleared within %0d edges of a refresh of link %0d, %0d times",
+                       k, second_link[k], block[k], REALIGN_EDGES, first_link[k], realigned_late[k]));
+      end
+    end
+  endtask
+
   task automatic test_burst_group();
     int groups[SLICES][3];
     order_check = 1'b1;
@@ -3622,6 +3841,8 @@ module rtd_tb;
       holes_exact[k] = 0;
       offer_main[k] = 1'b0;
       offer_beat[k] = '0;
+      skip_slot[k] = 1'b0;
+      skipped[k].delete();
       ready_now[k] = 1'b0;
       open_clear[k] = 1'b0;
       open_beat[k] = 0;
@@ -3667,7 +3888,8 @@ module rtd_tb;
     end
     rtd_tb_report::test = test_name;
     seed_random(seed);
-    watchdog_ns = test_name == "random" ? 30000 * rounds : test_name == "ahb_reset" ? 30000 : 20000;
+    watchdog_ns = test_name == "random" ? 30000 * rounds : test_name == "ahb_reset" ? 30000
+                  : test_name == "second_entry" ? 30000 : 20000;
     void'($value$plusargs("aging_period=%d", aging_period_arg));
     if (test_name == "aging_exact") begin
       watchdog_ns += 16 * aging_period_arg;
@@ -3678,6 +3900,7 @@ module rtd_tb;
     case (test_name)
       "workload": test_workload();
       "hole_race": test_hole_race();
+      "second_entry": test_second_entry();
       "burst_group": test_burst_group();
       "aging_race": test_aging_race();
       "aging_silent": test_aging_silent();
