@@ -26,7 +26,7 @@ include mk/bench.mk
 help:
 	@echo "make test       the checks that CI runs"
 	@echo "make model      model check of the messages and the update pipeline"
-	@echo "make bench-extra  the bench at LINKS = 16 and 32 and the counters' wrap (BENCH_VERILATOR=1 adds Verilator)"
+	@echo "make bench-extra  the bench at LINKS = 16 and 32, the counters' wrap, hclk started in an AHB reset, a second entry pending (BENCH_VERILATOR=1 adds Verilator)"
 	@echo "make signoff    both levels from a clean checkout to GDS with their spare cells, sign-off and the own checks"
 	@echo "make views      hand-off views of both levels"
 	@echo "make top-ir-map the top's static drop by layer and region, from its last sign-off run"

@@ -393,7 +393,8 @@ layout and its sign-off.
        entry before the marker, and the slice ends its hole on the same beat,
        so every marker carries four clears (specification, section Holes).
      - ``hole_race`` and ``workload`` (updates per cycle at least 0.5 on every
-       slice), ``aging_race``, ``make model``
+       slice), ``aging_race``, ``second_entry`` in ``make bench-extra``,
+       ``make model``
    * - N2
      - The slice latches its candidate from the registered encoder. A beat of
        the candidate accepted between the encoder's last look and the
@@ -427,5 +428,5 @@ layout and its sign-off.
      - The slave's request also drops while the chain is cleared
        (specification, section Resets).
      - ``make check-reset-loads``, which lists the request as the one other
-       register that the chain reaches; no simulation starts ``hclk`` during
-       a reset
+       register that the chain reaches, and ``make bench-ahb-clock``, which
+       starts ``hclk`` during a reset and fails on a slave without the drop

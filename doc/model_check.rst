@@ -365,8 +365,10 @@ Bench tests from the counterexamples
 
 Each counterexample above is a scenario for the top-level testbench. The
 runs ``aging_race`` and ``hole_race`` race refreshes against holes at every
-offset of the window, but no run of its own holds the scenario "refresh with a
-second entry pending" yet. Edges E0 and
+offset of the window. ``second_entry`` holds the scenario "refresh with a
+second entry pending", with the refresh landing from 3 edges before the first
+``in_pause`` to 2 edges after it; E0 = X-4, the first edge of the window, is
+not reached by that run. Edges E0 and
 P are those of the Trapani-RTD specification, section Slice pipeline, and the
 record of a clear beat is counted from its port slot as in its section Record
 offset.
