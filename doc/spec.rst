@@ -493,13 +493,12 @@ The ``core_clk`` pin is on the west edge at mid-height, beside the plain
 channel between rows 1 and 2. A trunk runs from it to the center of the spine
 and then north and south along the spine, and taps it at each row for the two
 slice clock pins (at the middle of their spine edges) and the stations of that
-row. The slices hang on the tap of their row, those of the inner rows behind a
-short chain of delay buffers. Clock tree synthesis sizes each chain from the
-timing view of the slice, so that its registers come 55 ps ahead of the mean
-arrival at the top's registers in the placement estimate. That estimate puts
-the trees below the taps too slow. Once routed and extracted, the port
-registers of each slice come at most 37 ps after its stations at SS (run
-record 017).
+row. The slices hang on the tap of their row, behind a short chain of delay
+buffers. Clock tree synthesis sizes each chain from the timing view of the
+slice, so that its registers come 6 ps ahead of the mean arrival at its own
+station registers, those across the hop from its ports, in the placement
+estimate. Once routed and extracted, flat timing reads each slice 2 to 14 ps
+later against its stations than that estimate (run record 028).
 
 Before the tree is built, each clock gate of the top whose registers spread
 wider than 40 um is split into copies, one at the middle of each group of its
@@ -514,7 +513,13 @@ Inside a slice the tree runs from the clock pin to the band, the banks and the
 pair channels. The SRAM clock pins are tapped about 40 ps ahead of their bank
 registers. That meets the SRAMs' 50 ps input hold by skew, with no delay cells
 on the 256-bit write buses, and gives the read path 40 ps more. The paths into
-the SRAMs lose the same 40 ps, and the budgets below allow for it.
+the SRAMs lose the same 40 ps, and the budgets below allow for it. Once the
+tree is built, a port register whose clock comes more than 12 ps from the mean
+of the slice's port registers moves to the leaf net of the nearest port
+register within 5 ps of that mean, so that the slice's side of each hop stays
+within the hop's spread. The tree builder balances gated and free branches
+only coarsely, and without this step it left one port register 64 ps after
+the others at SS (run record 028).
 
 ``hclk`` enters beside the AHB pins at the north end of the west edge and
 clocks only the slave at the west end of the north band.
