@@ -194,9 +194,11 @@ for {set round 1} {$round <= 3 && $farthest > $port_skew_aim} {incr round} {
 report_port_clocks "eco: balanced"
 
 # The last misses are repaired on extracted wires, in rounds that route and extract again and
-# are taken back where they lose. Sign-off's extraction found setup 19 ps shorter than ours, so
-# the repair aims 20 ps past the setup check.
-repair_routed_timing -setup_margin 20 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+# are taken back where they lose. Sign-off's extraction, on the spare-edited top, read the
+# record bus from slice 0's output station to the south band 40 ps slower than ours (27.4 ps of
+# setup in ours, -12.6 ps in sign-off's, run record 029), most of it in the wires between its
+# repeaters, so the repair aims 45 ps past the setup check.
+repair_routed_timing -setup_margin 45 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 extract_parasitics -ext_model_file $rules -for_timing
 read_top_constraints
