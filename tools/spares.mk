@@ -165,11 +165,13 @@ $(SPARE_TOP)/views/rtd_top.lef: $(SPARE_TOP)/views/rtd_top_SS.lib
 spares-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(SPARE_TOP)/views/rtd_top_$(corner).lib) $(SPARE_TOP)/views/rtd_top.lef
 
 # Each level with its spare cells highlighted, drawn by OpenROAD since the layout tool draws
-# none. The run record keeps a copy.
+# none. The run record named by PICTURE_RUN keeps a copy.
+PICTURE_RUN ?= 029
+
 spares-picture: $(SPARE_SLICE)/final/rtd_slice.def $(SPARE_TOP)/final/rtd_top.def
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(SPARE_SLICE) openroad -exit -no_init $(SLICE_FLOW)/spares_picture.tcl \
 	  > $(SPARE_SLICE)/final/picture.log 2>&1 || { tail -5 $(SPARE_SLICE)/final/picture.log; exit 1; }
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(SPARE_TOP) SLICE_LEF=$(SPARE_SLICE)/views/rtd_slice.lef \
 	  openroad -exit -no_init $(TOP_FLOW)/spares_picture.tcl > $(SPARE_TOP)/final/picture.log 2>&1 || { tail -5 $(SPARE_TOP)/final/picture.log; exit 1; }
-	convert $(SPARE_SLICE)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/028-slice-spares.png
-	convert $(SPARE_TOP)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/028-top-spares.png
+	convert $(SPARE_SLICE)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/$(PICTURE_RUN)-slice-spares.png
+	convert $(SPARE_TOP)/final/spares.png -resize 50% -colors 32 $(ROOT)/runs/$(PICTURE_RUN)-top-spares.png
