@@ -368,8 +368,9 @@ Release 1.3 holes and resets
 
 Release 1.3 mends two faults of release 1.2 in a new layout of both levels.
 N1 and N3 are those faults, each with the case that shows it. N2 and N4 are
-cases that failed while the mends were worked out. Run record 028 is the
-layout and its sign-off.
+cases that failed while the mends were worked out, and N5 and N6 are misses
+of the first layout of those sources. Run record 029 is the layout and its
+sign-off, and run record 028 the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +431,28 @@ layout and its sign-off.
      - ``make check-reset-loads``, which lists the request as the one other
        register that the chain reaches, and ``make bench-ahb-clock``, which
        starts ``hclk`` during a reset and fails on a slave without the drop
+   * - N5
+     - The first layout of the mended sources put slice 0's station-to-slice
+       hop registers 63.3 ps from their mean at SS, against 47 ps. Inside
+       every slice ``u_record_out.out_data[3]`` hung on a leaf buffer behind
+       another, 64 ps after the other port registers, and the inner slices
+       were aimed 55 ps ahead of the top's mean, 32 to 37 ps before their
+       stations.
+     - serious
+     - A slice port register far from the port registers' mean moves to a
+       leaf near the mean after the tree is built, and each slice is aimed
+       at the mean of its own station registers (specification, section
+       Clock tree).
+     - the own targets check on the final databases of both levels: 29.3 ps
+       at SS and 17.5 ps at FF at most (run record 029)
+   * - N6
+     - With sign-off's parasitics, the record bus from slice 0's output
+       station to the south band's output register missed setup by 12.6 ps,
+       where our extraction gave +27.4 ps: the repeater hops of that bus read
+       34 ps slower there.
+     - serious
+     - The top's routed repair aims 45 ps past the setup check, no longer
+       20 ps.
+     - the spare stage's check with sign-off's parasitics (+0.6 ps), the
+       top's sign-off and flat timing (+0.9 ps at SS) (run record 029); the
+       margin left on that bus is thin

@@ -13,7 +13,7 @@ The views handed off are those of release 1.3, a new layout of both levels
 from the sources with the spare cells of release 1.2 added again to each
 final database. It mends two faults of release 1.2: a hole whose entry was
 refreshed before its marker passed unused, and the core and AHB resets could
-reach their first registers an edge apart (run record 028). Release 1.1 added
+reach their first registers an edge apart (run records 028 and 029). Release 1.1 added
 a software clear of the counters and a REVISION register to release 1.0
 (commit e4514e2, run record 025) as an ECO on the routed top (run record 026),
 and release 1.2 added spare cells by ECO on the released databases (run
@@ -39,6 +39,11 @@ For an integrator, release 1.3 differs from release 1.2 as follows:
   Releases). Resets behave as the specification gives them, with the same
   edges at the pins.
 
+* The clock over each station-to-slice hop is within 29.3 ps of its mean at
+  SS (47 ps allowed), and the top's worst setup path, the record bus from
+  slice 0's output station to the south band, meets its check at SS with
+  +0.9 ps in sign-off and in flat timing.
+
 The figures of both levels, from each level's sign-off in the release run of
 release 1.3:
 
@@ -46,30 +51,30 @@ release 1.3:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (sign-off of release 1.3, run record 028)
+   * - figure (sign-off of release 1.3, run record 029)
      - ``rtd_slice``
      - ``rtd_top``
    * - setup (func, SS), hold (FF)
-     - +72.8 ps, +13.2 ps
-     - +6.5 ps, +4.4 ps
+     - +89.6 ps, +10.0 ps
+     - +0.9 ps, +2.2 ps
    * - port registers, farthest from the mean (SS, TT, FF)
-     -
-     - 28.9, 19.6, 13.8 ps (limit 47.05 ps)
+     - 28.5, 16.4, 13.5 ps (limit 47.05 ps)
+     - 33.2, 27.8, 23.7 ps (limit 47.05 ps)
    * - flat timing of both levels (func SS setup, FF hold)
      -
-     - +6.5 ps, +4.4 ps
+     - +0.9 ps, +2.2 ps
    * - static drop, VDD and VSS
-     - 0.388%, 0.425%
+     - 0.381%, 0.419%
      - 1.89%, 1.79%
    * - power on the workload, TT
      - 54.42 mW
-     - 476.2 mW, each slice counted at 54.42 mW
+     - 474.6 mW, each slice counted at 54.42 mW
    * - spare clusters, cells, area
      - 19, 266, 34.90 um²
-     - 82, 1,148, 150.64 um² (besides the slices' own)
+     - 87, 1,218, 159.83 um² (besides the slices' own)
    * - cell area, spares included
-     - 3,646.1 um²
-     - 12,899 um²
+     - 3,644.6 um²
+     - 12,313 um²
 
 Release 1.2
 -----------

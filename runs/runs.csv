@@ -53,3 +53,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 028,slice,signoff,,,,,0,,,"release run at ec31225, stopped after the slice: FAIL ir/VSS 1.31% at an SRAM clock delay buffer in the topmost row"
 028,slice,signoff,72.8,0,13.2,,0,3646,27101,"release 1.3 from a clean clone of f0a330f, SIGNOFF PASS rtd_slice_spares with --record; 19 clusters, 266 spare cells, reach 28.48 um; IR 0.388% VDD, 0.425% VSS; 54.42 mW; 63 nets rerouted; cells include the spares"
 028,top,signoff,6.5,0,4.4,,0,12899,73779,"release 1.3 from a clean clone of f0a330f, SIGNOFF PASS rtd_top_spares with --record; 82 clusters, 1,148 spare cells, reach 30.00 um; port registers within 28.9 ps (SS); IR 1.89% VDD, 1.79% VSS; 476.2 mW; 291 nets rerouted; cells include the spares"
+029,top,final,14.8,0,7.5,,0,,,"working build: slice port registers near their mean and each slice aimed at its stations (2aaf370); flow's extraction; hop registers within 28.7 ps at SS (own targets check)"
+029,slice,signoff,89.6,0,10.0,,0,3645,27051,"release run at 2aaf370 in a clean clone, SIGNOFF PASS rtd_slice_spares with --record; slice port registers within 28.5 ps (41.6 in run 028); IR 0.381% VDD, 0.419% VSS; 54.42 mW; 70 nets rerouted"
+029,top,spares,-12.6,,-5.8,,,,,"release run at 2aaf370: the spare stage stopped; sign-off's parasitics of the spare-edited top, record bus from slice 0's output station to the south band (our extraction +27.4 ps)"
+029,slice,signoff,89.6,0,10.0,,0,3645,27051,"same database at 1f216c4, SIGNOFF PASS rtd_slice_spares with --release, record compared"
+029,top,signoff,0.9,0,2.2,,0,12313,68519,"release 1.3 at 1f216c4 (ECO setup margin 45 ps), SIGNOFF PASS rtd_top_spares with --record; 87 clusters, 1,218 spare cells, reach 30.00 um; port registers within 33.2 ps (SS); IR 1.89% VDD, 1.79% VSS; 474.6 mW; 267 nets rerouted; hop spread 29.3 ps SS; flat +0.9 ps setup, +2.2 ps hold"

@@ -17,18 +17,18 @@ rtd_slice,wire_length_um,225276
 rtd_slice_spares,bench_latency_cycles,11
 rtd_slice_spares,bench_latency_spread_cycles,0
 rtd_slice_spares,bench_updates_per_cycle,0.5
-rtd_slice_spares,cell_area_um2,3646.14
+rtd_slice_spares,cell_area_um2,3644.59
 rtd_slice_spares,core_area_um2,24405.6
 rtd_slice_spares,die_area_um2,24405.6
 rtd_slice_spares,excepted_endpoints,0
 rtd_slice_spares,exceptions,2
-rtd_slice_spares,hold_slack_ns,0.013177
+rtd_slice_spares,hold_slack_ns,0.010036
 rtd_slice_spares,period_ns,0.941
-rtd_slice_spares,power_mw,54.4232
-rtd_slice_spares,setup_slack_ns,0.072766
+rtd_slice_spares,power_mw,54.4158
+rtd_slice_spares,setup_slack_ns,0.089614
 rtd_slice_spares,synth_cells,24041
 rtd_slice_spares,timed_endpoints,19754
-rtd_slice_spares,wire_length_um,230121
+rtd_slice_spares,wire_length_um,229997
 rtd_top,bench_latency_cycles,11
 rtd_top,bench_latency_spread_cycles,0
 rtd_top,bench_updates_per_cycle,0.5
@@ -64,16 +64,16 @@ rtd_top_eco,wire_length_um,1.16274e+06
 rtd_top_spares,bench_latency_cycles,11
 rtd_top_spares,bench_latency_spread_cycles,0
 rtd_top_spares,bench_updates_per_cycle,0.5
-rtd_top_spares,cell_area_um2,12899.4
+rtd_top_spares,cell_area_um2,12312.7
 rtd_top_spares,core_area_um2,265833
 rtd_top_spares,die_area_um2,265833
 rtd_top_spares,excepted_endpoints,316
 rtd_top_spares,exceptions,24
-rtd_top_spares,hold_slack_ns,0.004395
+rtd_top_spares,hold_slack_ns,0.002223
 rtd_top_spares,max_delays_ns,12.941
 rtd_top_spares,period_ns,0.941
-rtd_top_spares,power_mw,476.228
-rtd_top_spares,setup_slack_ns,0.006496
-rtd_top_spares,synth_cells,38073
-rtd_top_spares,timed_endpoints,84136
-rtd_top_spares,wire_length_um,1.19542e+06
+rtd_top_spares,power_mw,474.572
+rtd_top_spares,setup_slack_ns,0.000862
+rtd_top_spares,synth_cells,38067
+rtd_top_spares,timed_endpoints,84314
+rtd_top_spares,wire_length_um,1.19435e+06
