@@ -88,7 +88,9 @@ the same database (12:24 to 12:58 UTC): the release bars applied, the record
 compared (17 of 17 figures) and nothing pending. The third is the top's run
 with ``--record`` (12:24 to 13:56 UTC), whose figures changed with the new
 layout, so it recorded them and the release bars were not applied to the
-top. ``runs/signoff.csv`` is committed from the clone.
+top. A run of the slice with ``--release`` at 2aaf370 (09:30 to 09:52 UTC,
+with the bench before the two new runs) had also passed, with 30 checks.
+``runs/signoff.csv`` is committed from the clone.
 
 .. list-table::
    :header-rows: 1
